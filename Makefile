@@ -150,7 +150,7 @@ $(TOP)/sram/views.done: $(TOP)/stamps/sram
 	@touch $@
 
 $(TOP)/stamps/floorplan: $(TOP)/synth.v $(TOP)/sram/views.done $(PARTITION)/hcm_partition.lef flow/hcm/setup.tcl \
-		flow/hcm/floorplan.tcl flow/lib/pins.tcl flow/lib/scan.tcl $(LIBRARY) $(TOP_SDC) FORCE
+		flow/hcm/floorplan.tcl flow/hcm/channels.tcl flow/lib/pins.tcl flow/lib/scan.tcl $(LIBRARY) $(TOP_SDC) FORCE
 	$(stamp)
 
 $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan

@@ -3,6 +3,10 @@
 set problems 0
 set utilization_tolerance 3.0
 
+# The clock tree, long-wire buffers and repair add about 10 points of utilization between
+# placement and the final layout, so a placed partition may lie that far below the target
+set placement_growth 12.0
+
 proc problem {message} {
     puts "check: FAIL $message"
     incr ::problems
@@ -141,8 +145,10 @@ proc check_utilization {} {
     }
     set utilization [expr {100.0 * $cells / ($core_area - $macros)}]
     set target [expr {100.0 * $::target_utilization}]
-    set message [format "utilization: %.1f%% against %.0f%% +/- %.0f" $utilization $target $::utilization_tolerance]
-    if {abs($utilization - $target) > $::utilization_tolerance} { problem $message } else { passed $message }
+    set low [expr {$target - $::placement_growth}]
+    set high [expr {$target + $::utilization_tolerance}]
+    set message [format "utilization: %.1f%% placed, within %.0f%% to %.0f%% for a final %.0f%%" $utilization $low $high $target]
+    if {$utilization < $low || $utilization > $high} { problem $message } else { passed $message }
 }
 
 # Follows a net through buffers to the scan inputs and ports it reaches

@@ -1,8 +1,10 @@
 # Top back-end settings
 
-# H-tree: one master at every level, east of the partitions' clock pins by the macro halo
+# H-tree: one master at every level, in a column 45 um east of the partitions' clock pins. The
+# column clears the halo, the window buses' turn into the partition pins and the met4 strap at
+# the hub's edge, so that its wires find free met4 tracks straight north and south.
 set htree_buffer sky130_fd_sc_hd__clkbuf_16
-set htree_clearance $halo
+set htree_clearance 45.0
 set tap_spread_limit 0.15
 
 # Clock targets across both levels
@@ -33,8 +35,9 @@ set setup_margin 0.05
 set hold_margin 0.08
 set hold_buffer_limit_pct 8.0
 
-# Global routing: less room on the crowded lower layers, and met4 and met5 share theirs with the straps
-set layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15 met5 0.15}
+# Global routing. The top's logic fills its rows to about 20%, so the lower layers keep more of
+# their room than in the partition; its limits are the channels between the macros.
+set layer_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.1 met5 0.1}
 set route_setup_floor -0.1
 set route_hold_floor -0.02
 

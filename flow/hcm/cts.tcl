@@ -60,11 +60,13 @@ set_dont_touch [get_cells [lmap inst [dict values $htree_buffers] { $inst getNam
 
 # Trees below both roots, below every clock gate, and below the pclk root. The tree builder looks
 # the names up as written in the database, escapes and all, so they go in as one plain string.
+# The trees get no non-default rules: the global router drops them net by net where it is
+# congested, and starts its iterations again each time.
 set tree_nets [list clk_registers clk_gates pclk_registers]
 foreach iterm $gates { lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName] }
 clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+    -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # Hang the SRAMs' clock pins on the register tree and give every group of sinks a leaf of its

@@ -87,13 +87,13 @@ foreach inst $bitmaps {
 }
 if {$bitmap_x + $bitmap_width + $halo > $core_notch_x} { error "floorplan: the bitmap column reaches the notch" }
 
-# Charge macros: one below the bitmaps and three in a column under the notch. The column stands as
-# close to the bitmaps as the spacing allows, because the charge read-modify-write runs in half a
-# cycle from the read port of any charge macro to the write ports of all four.
+# Charge macros: one below the bitmaps and three in a column under the notch. The column stands
+# no further from the bitmaps than its channel needs, because the charge read-modify-write runs in
+# half a cycle from the read port of any charge macro to the write ports of all four.
 set charges [instances_of sky130_sram_1kbyte_1rw1r_8x1024_8 $charge_macros]
 lassign [master_size [lindex $charges 0]] charge_width charge_height
 set charge_places [list [list $bitmap_x [expr {$core_y0 + $halo}]]]
-set column_x [expr {max($notch_x, $bitmap_x + $bitmap_width + $macro_spacing)}]
+set column_x [expr {max($notch_x, $bitmap_x + $bitmap_width + $column_spacing)}]
 for {set index 0} {$index < 3} {incr index} {
     lappend charge_places [list $column_x [expr {$core_y0 + $halo + $index * ($charge_height + $macro_spacing)}]]
 }
@@ -105,6 +105,10 @@ if {$charge_top + $halo > $core_notch_y} { error "floorplan: the charge column r
 
 # No rows within the halo of a macro, and none left too short for a tap
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width [expr {$kit_tap_distance}]
+
+# No logic in the channels narrower than 100 um between macros
+source flow/hcm/channels.tcl
+block_macro_channels 100.0
 
 # West edge: APB requests in the lowest channel, clocks, resets and scan in the middle one, APB
 # answers in the highest. Hits on the notch's inner edges near its corner, points below the merger.

@@ -14,9 +14,8 @@ source flow/$level/clock.tcl
 set_propagated_clock [all_clocks]
 check_htree route clk hcm_partition clk
 
-# Route on met1 to met5 along the global guides
-detailed_route -bottom_routing_layer met1 -top_routing_layer $max_routing_layer \
-    -output_drc $build/5_2_route.drc.rpt -droute_end_iter $route_iterations -verbose 1
+# Route on met1 to met5, the signal layers of the floorplan, along the guides
+detailed_route -output_drc $build/5_2_route.drc.rpt -droute_end_iter $route_iterations -verbose 1
 set violations [route_violations $build/5_2_route.drc.rpt]
 puts "route: $violations violations after detailed routing"
 
@@ -24,10 +23,11 @@ puts "route: $violations violations after detailed routing"
 set antennas [check_antennas -report_file $build/5_2_route.antenna.rpt]
 puts "route: $antennas nets break the antenna rules after detailed routing"
 if {$antennas > 0} {
+    foreach name [htree_net_names clk] { [[ord::get_db_block] findNet $name] setDoNotTouch 0 }
     repair_antennas $antenna_diode -iterations 1 -ratio_margin 30
+    foreach name [htree_net_names clk] { [[ord::get_db_block] findNet $name] setDoNotTouch 1 }
     detailed_placement
-    detailed_route -bottom_routing_layer met1 -top_routing_layer $max_routing_layer \
-        -output_drc $build/5_2_route.drc.rpt -droute_end_iter $route_iterations -verbose 1
+    detailed_route -output_drc $build/5_2_route.drc.rpt -droute_end_iter $route_iterations -verbose 1
     set violations [route_violations $build/5_2_route.drc.rpt]
     set antennas [check_antennas -report_file $build/5_2_route.antenna.rpt]
     puts "route: $violations violations and $antennas antenna nets after the diodes"

@@ -46,20 +46,29 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_grt.congestion_repair.rpt
 estimate_parasitics -global_routing
 
-# Diodes where a net breaks the antenna rules
+# Diodes where a net breaks the antenna rules. The H-tree's long met4 wires need them too, so the
+# tree is open to this step alone.
+foreach name [htree_net_names clk] { [[ord::get_db_block] findNet $name] setDoNotTouch 0 }
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+foreach name [htree_net_names clk] { [[ord::get_db_block] findNet $name] setDoNotTouch 1 }
 check_placement -verbose
 set violations [check_antennas -report_file $build/5_1_grt.antenna.rpt]
 puts "route: $violations nets break the antenna rules after global routing"
 
-# Database and reports
+# Database and reports, with the H-tree's own guides
 check_htree route_global clk hcm_partition clk
+guide_htree clk
 write_db $build/5_1_grt.odb
 report_utilization route_global
 report_clock_tree route_global $build/5_1_grt.clock.rpt
 report_setup route_global $build/5_1_grt.timing.rpt
 report_hold route_global $build/5_1_grt.hold.rpt
-set taps [report_taps route_global $build/5_1_grt.taps.rpt hcm_partition clk $tap_spread_limit]
+
+# The tap arrivals here rest on the global router's own paths for the H-tree, which its guides
+# replace, so they are reported and judged after detailed routing
+set taps [report_taps route_global $build/5_1_grt.taps.rpt hcm_partition clk $tap_spread_limit 0]
+
+# Skew across the levels and the hold cells
 report_cross_level route_global $build/5_1_grt.levels.rpt hcm_partition clk $taps $insertion \
     $cross_level_skew_limit $insertion_delay_limit
 report_hold_buffers route_global hold $hold_buffer_limit_pct

@@ -39,9 +39,10 @@ set unbuffered_inputs {scan_mode}
 set scan_chains {clk 7 pclk 1}
 set synchronizer_first_stages {*stage_1*}
 
-# Outline: a 2310 by 2600 um rectangle with its northeast corner notched by 35% of the width
-# and 40% of the height for the hit-finder block
-set die_width 2310.0
+# Outline: a 2430 by 2600 um rectangle with its northeast corner notched by 35% of the width
+# and 40% of the height for the hit-finder block. The width follows the partition's (703.8 um at
+# 50% utilization), the hub and the bitmap column, which must clear the notch.
+set die_width 2430.0
 set die_height 2600.0
 set notch_x [expr {$die_width * 0.65}]
 set notch_y [expr {$die_height * 0.60}]
@@ -65,3 +66,7 @@ set channel 40.0
 set halo 20.0
 set hub_width 330.0
 set macro_spacing 60.0
+
+# The channel between the bitmap column and the charge column carries the scatter's write data
+# around the bitmaps to their far faces; at 60 um it overflowed in global routing
+set column_spacing 150.0

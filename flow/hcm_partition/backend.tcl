@@ -26,6 +26,7 @@ set hold_buffer_limit_pct 8.0
 # the stock adjustment of 0.2. With 0.6 and 0.45 on met1 and met2 it still overflowed after 800
 # rounds of rip-up.
 set layer_adjustments {met1 0.2 met2 0.2 met3 0.2 met4 0.2}
+set max_wire_length 300
 set route_setup_floor -0.1
 set route_hold_floor -0.02
 

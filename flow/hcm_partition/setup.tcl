@@ -12,9 +12,11 @@ proc level_liberty {corner liberty_corner} { return {} }
 proc level_lefs {} { return {} }
 
 # Floorplan. The first synthesis gave 134,600 um2 of cells. Scan flops and taps bring that to
-# 161,700 um2, and port buffers and repair to about 175,600 um2 once placed. A core of 593.4 by
-# 593.0 um (1290 sites by 218 rows) holds that at 50%.
-set core_width 593.4
+# 161,700 um2 once placed, and the clock tree, port buffers, long-wire buffers and repair to about
+# 207,300 um2 at global routing (59% of a 593.4 by 593.0 um core, the first size). A core of 694.6
+# by 593.0 um (1510 sites by 218 rows) holds that at 50%. The partition grows east, so that the
+# column of four keeps its height.
+set core_width 694.6
 set core_height 592.96
 set core_margin_x 4.6
 set core_margin_y 5.44
@@ -27,7 +29,7 @@ set signal_rc_layers {met2 met3}
 set clock_rc_layers {met3 met4}
 
 # Placement
-set place_density 0.60
+set place_density 0.55
 set unbuffered_inputs {scan_mode}
 
 # Scan

@@ -12,7 +12,12 @@ set_session_corner slow
 read_constraints func
 source flow/$level/clock.tcl
 set_dont_use $kit_dont_use
+
+# Legalize with the site of room on each side that global placement allowed for. Without it the
+# row logic packs tight, and detailed routing stalled at about 120 markers.
+set_placement_padding -global -left 1 -right 1
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
+detailed_placement
 
 # Build the tree from the clk pin. The clock gates stay, each with its own subtree. The tree gets
 # no non-default rules, because the global router stops on them (GRT-0183) once diodes are in.

@@ -12,6 +12,7 @@ read_constraints func
 source flow/$level/clock.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $kit_dont_use
+set_placement_padding -global -left 1 -right 1
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 
 # Route globally. The adjustments keep room on met1 and met2 for pin access, and an overflow
@@ -28,14 +29,23 @@ estimate_parasitics -global_routing
 report_setup route_global $build/5_1_grt.global_setup.rpt
 report_hold route_global $build/5_1_grt.global_hold.rpt
 
-# Repair slew, capacitance, setup and hold on the routed estimate
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/5_1_grt.congestion_repair.rpt
-estimate_parasitics -global_routing
+# Repair slew and capacitance on the routed estimate. Long nets are split too, since a net that
+# crosses the partition from edge to edge misses the port budgets on a single buffer.
+proc route_again {} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::build/5_1_grt.congestion_repair.rpt
+    estimate_parasitics -global_routing
+}
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
+route_again
+
+# Repair setup and hold, then once more on the routes that the new cells changed
+foreach round {1 2} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin
+    route_again
+}
 report_setup route_repair $build/5_1_grt.repair_setup.rpt
 report_hold route_repair $build/5_1_grt.repair_hold.rpt
 

@@ -117,7 +117,7 @@ proc place_beside {name master_name anchor} {
 }
 
 # Places a buffer fixed at the first free site east of x, in the row level with the net's port,
-# and puts it between the port and every load of the net
+# with its input on that net
 proc place_at_edge {name master_name net x clearance} {
     set port [lindex [$net getBTerms] 0]
     lassign [terminal_centre $port] port_x port_y
@@ -262,8 +262,9 @@ proc tap_arrivals {block_master block_clock_pin} {
     return $arrivals
 }
 
-# Writes the tap arrivals at each corner and fails where they spread by more than the limit
-proc report_taps {stage file block_master block_clock_pin limit} {
+# Writes the tap arrivals at each corner and fails where they spread by more than the limit,
+# unless told only to report
+proc report_taps {stage file block_master block_clock_pin limit {enforce 1}} {
     set arrivals [tap_arrivals $block_master $block_clock_pin]
     set stream [open $file w]
     set corners [dict keys [lindex [dict values $arrivals] 0]]
@@ -282,11 +283,12 @@ proc report_taps {stage file block_master block_clock_pin limit} {
         dict set result $corner $mean
     }
     close $stream
-    if {[llength $failed]} { error "$stage: tap arrivals spread over $limit ns at $failed" }
+    if {[llength $failed] && $enforce} { error "$stage: tap arrivals spread over $limit ns at $failed" }
     return $result
 }
 
-# Fails unless every net of the H-tree still joins exactly its own driver and loads, as built
+# Fails unless every net of the H-tree still joins exactly its own driver and loads, as built.
+# Antenna diodes may join them.
 proc check_htree {stage port_name block_master block_clock_pin} {
     set block [ord::get_db_block]
     set expected [list \
@@ -300,7 +302,17 @@ proc check_htree {stage port_name block_master block_clock_pin} {
     }
     foreach {net pins} $expected {
         if {$net eq "NULL"} { error "$stage: an H-tree net is missing" }
-        set found [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+        set found {}
+        set diodes 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+                incr diodes
+                continue
+            }
+            lappend found "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        set found [lsort $found]
+        if {$diodes} { puts "$stage: H-tree net [$net getName] carries $diodes antenna diodes" }
         if {$found ne [lsort $pins]} { error "$stage: H-tree net [$net getName] joins $found, built as [lsort $pins]" }
     }
     puts "$stage: the H-tree nets join their own buffers and taps only"
@@ -310,4 +322,73 @@ proc check_htree {stage port_name block_master block_clock_pin} {
 proc htree_net_names {port_name} {
     return [list $port_name clk_htree_root clk_htree_branch_0 clk_htree_branch_1 \
         clk_htree_tap_0 clk_htree_tap_1 clk_htree_tap_2 clk_htree_tap_3]
+}
+
+# Guide boxes of a via stack over a pin's gcell, from the pin's layer to met5, as
+# {layer via_layer x0 y0 x1 y1 on_pin}
+proc stack_guides {gx gy tile first_layer} {
+    set layers {li1 met1 met2 met3 met4 met5}
+    set boxes {}
+    set started 0
+    foreach layer $layers next [concat [lrange $layers 1 end] met5] {
+        if {$layer eq $first_layer} { set started 1 }
+        if {!$started} continue
+        lappend boxes [list $layer $next [expr {$gx * $tile}] [expr {$gy * $tile}] [expr {($gx + 1) * $tile}] \
+            [expr {($gy + 1) * $tile}] [expr {$layer eq $first_layer}]]
+    }
+    return $boxes
+}
+
+# Replaces the global router's guides of the H-tree's trunk, root and branch nets by its own: a
+# via stack over each pin's gcell, and between the driver and each load only met4 along the two
+# columns and met5 along the two rows of their gcells. The global router routes these nets as any
+# other and wanders onto met2 and met3 where it is crowded; the detailed router keeps to the
+# guides, so the tree is laid on met4 and met5.
+proc guide_htree {port_name} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set tile [$block getGCellTileSize]
+    foreach name [lrange [htree_net_names $port_name] 0 3] {
+        set net [$block findNet $name]
+        set pins {}
+        foreach bterm [$net getBTerms] {
+            lassign [terminal_centre $bterm] x y
+            lappend pins [list 1 met3 $x $y]
+        }
+        foreach iterm [$net getITerms] {
+            lassign [terminal_centre $iterm] x y
+            set layer [expr {[[[$iterm getInst] getMaster] isBlock] ? "met3" : "li1"}]
+            lappend pins [list [$iterm isOutputSignal] $layer $x $y]
+        }
+        set boxes {}
+        set gcells {}
+        foreach pin [lsort -integer -decreasing -index 0 $pins] {
+            lassign $pin driver layer x y
+            set gx [expr {int(floor($x * 1000 / $tile))}]
+            set gy [expr {int(floor($y * 1000 / $tile))}]
+            foreach box [stack_guides $gx $gy $tile $layer] { dict set boxes $box 1 }
+            lappend gcells [list $gx $gy]
+        }
+        lassign [lindex $gcells 0] dx dy
+        foreach load [lrange $gcells 1 end] {
+            lassign $load lx ly
+            set x0 [expr {min($dx, $lx) * $tile}]
+            set x1 [expr {(max($dx, $lx) + 1) * $tile}]
+            set y0 [expr {min($dy, $ly) * $tile}]
+            set y1 [expr {(max($dy, $ly) + 1) * $tile}]
+            foreach column [list $dx $lx] {
+                dict set boxes [list met4 met4 [expr {$column * $tile}] $y0 [expr {($column + 1) * $tile}] $y1 0] 1
+            }
+            foreach row [list $dy $ly] {
+                dict set boxes [list met5 met5 $x0 [expr {$row * $tile}] $x1 [expr {($row + 1) * $tile}] 0] 1
+            }
+        }
+        $net clearGuides
+        foreach box [dict keys $boxes] {
+            lassign $box layer via x0 y0 x1 y1 on_pin
+            set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+            if {$on_pin} { $guide setIsConnectedToTerm 1 }
+        }
+        puts "route: [dict size $boxes] guides of the H-tree net $name, met4 and met5 alone between its pins"
+    }
 }

@@ -6,12 +6,13 @@ source flow/$level/backend.tcl
 
 open_stage $build/5_1_grt.odb
 source flow/$level/clock.tcl
+set_placement_padding -global -left 1 -right 1
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 
 # Route on met1 to met4 only, which the clock settings give, along the global routes kept in the
 # database
 proc route_detail {report} {
-    detailed_route -output_drc $report -output_maze $::build/5_route.maze.log -verbose 1
+    detailed_route -output_drc $report -output_maze $::build/5_route.maze.log -drc_report_iter_step 5 -verbose 1
 }
 route_detail $build/5_route.drc.rpt
 
