@@ -38,7 +38,7 @@ define run
 	@start=$$(date +%s); \
 	if ! $(3) > $(2) 2>&1; then tail -20 $(2); echo "$(1): failed, see $(2)"; exit 1; fi; \
 	if grep -E 'STA-[0-9]+\] .* not found' $(2); then echo "$(1): a constraint names nothing, see $(2)"; exit 1; fi; \
-	grep -E '^(synth|floorplan|place|views|scan|sram|picture|check|clock|cts[a-z_]*|route[a-z_]*|final|gds):' $(2) || true; \
+	grep -E '^(synth|floorplan|place|views|scan|sram|picture|check|clock|cts[a-z_]*|route[a-z_]*|eco|final|gds):' $(2) || true; \
 	echo "$(1): done in $$(( $$(date +%s) - start )) s"
 endef
 
@@ -83,7 +83,7 @@ $(PARTITION_VIEWS): $(PARTITION)/views.done
 BACKEND := flow/hcm_partition/setup.tcl flow/hcm_partition/backend.tcl flow/hcm_partition/clock.tcl \
 	flow/lib/report_tree.tcl $(LIBRARY) $(PARTITION_SDC)
 
-$(PARTITION)/stamps/cts: $(PARTITION)/3_place.odb flow/lib/cts.tcl flow/lib/balance.tcl flow/lib/scan.tcl \
+$(PARTITION)/stamps/cts: $(PARTITION)/3_place.odb flow/lib/cts.tcl flow/lib/balance.tcl flow/lib/htree.tcl flow/lib/levels.tcl flow/lib/scan.tcl \
 		$(BACKEND) FORCE
 	$(stamp)
 
@@ -102,17 +102,26 @@ $(PARTITION)/stamps/route: $(PARTITION)/5_1_grt.odb flow/lib/route.tcl $(BACKEND
 $(PARTITION)/5_route.odb: $(PARTITION)/stamps/route
 	$(call run,route-partition,$(PARTITION)/route.log,env LEVEL=hcm_partition openroad -no_init -exit flow/lib/route.tcl)
 
-$(PARTITION)/stamps/final: $(PARTITION)/5_route.odb flow/lib/final.tcl scripts/layout_picture.py $(BACKEND) FORCE
+$(PARTITION)/stamps/eco: $(PARTITION)/5_route.odb flow/lib/eco.tcl flow/hcm_partition/eco.tcl $(BACKEND) FORCE
+	$(stamp)
+
+$(PARTITION)/5_eco.odb: $(PARTITION)/stamps/eco
+	$(call run,eco-partition,$(PARTITION)/eco.log,env LEVEL=hcm_partition openroad -no_init -exit flow/lib/eco.tcl)
+
+$(PARTITION)/stamps/final: $(PARTITION)/5_eco.odb flow/lib/final.tcl scripts/layout_picture.py $(BACKEND) FORCE
 	$(stamp)
 
 $(PARTITION)/6_final.odb: $(PARTITION)/stamps/final
 	$(call run,final-partition,$(PARTITION)/final.log,env LEVEL=hcm_partition openroad -no_init -exit flow/lib/final.tcl)
 
-$(PARTITION)/stamps/gds: $(PARTITION)/6_final.odb scripts/stream_gds.py FORCE
+$(PARTITION)/stamps/gds: $(PARTITION)/6_final.odb flow/lib/stream_gds.py FORCE
 	$(stamp)
 
 $(PARTITION)/6_final.gds: $(PARTITION)/stamps/gds
-	$(call run,gds-partition,$(PARTITION)/gds.log,$(PYTHON_EXE) scripts/stream_gds.py $(PARTITION)/6_final.def hcm_partition $@)
+	$(call run,gds-partition,$(PARTITION)/gds.log,$(PYTHON_EXE) flow/lib/stream_gds.py --def $(PARTITION)/6_final.def --top hcm_partition --out $@ \
+		--layers $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+		--gds $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds)
 
 $(PARTITION)/stamps/views_final: $(PARTITION)/6_final.odb flow/lib/views_final.tcl $(BACKEND) FORCE
 	$(stamp)
@@ -130,6 +139,8 @@ floorplan-partition: $(PARTITION)/2_floorplan.odb
 place-partition: $(PARTITION)/3_place.odb
 views-partition: $(PARTITION)/views.done
 cts-partition: $(PARTITION)/4_cts.odb
+global-route-partition: $(PARTITION)/5_1_grt.odb
+eco-partition: $(PARTITION)/5_eco.odb
 final-partition: $(PARTITION)/6_final.odb $(PARTITION)/6_final.gds
 views-final-partition: $(PARTITION)/final/views.done
 route-partition: final-partition views-final-partition
@@ -168,19 +179,28 @@ floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb
 
 # Top back end: the H-tree and the register trees, routing, and the final files. Every stage reads
-# the partition's views, so it reruns when their content changes. Until the views carry the
-# partition's built tree, PARTITION_INSERTION gives its insertion delay as "slow LEAST MOST fast
-# LEAST MOST" in ns, from the partition's clock report.
+# the routed partition's views, so it reruns when their content changes. TOP_VIEWS=placed reads the
+# placed partition's views instead, to try the top before the partition is routed; their clock has
+# no tree, so PARTITION_INSERTION then gives its insertion delay as "slow LEAST MOST fast LEAST
+# MOST" in ns, from the partition's clock report.
 
+TOP_VIEWS ?= routed
 PARTITION_INSERTION ?=
+ifeq ($(TOP_VIEWS),placed)
+TOP_VIEW_DIR := $(PARTITION)
+TOP_VIEW_FILES := $(PARTITION_VIEWS)
+else
+TOP_VIEW_DIR := $(PARTITION)/final
+TOP_VIEW_FILES := $(PARTITION)/final/views.done
+endif
 TOP_BACKEND := flow/hcm/setup.tcl flow/hcm/backend.tcl flow/hcm/clock.tcl flow/lib/htree.tcl flow/lib/levels.tcl \
-	flow/lib/balance.tcl flow/lib/report_tree.tcl $(LIBRARY) $(TOP_SDC) $(PARTITION_VIEWS)
-TOP_RUN := env LEVEL=hcm PARTITION_INSERTION="$(PARTITION_INSERTION)" openroad -no_init -exit
+	flow/lib/balance.tcl flow/lib/report_tree.tcl $(LIBRARY) $(TOP_SDC) $(TOP_VIEW_FILES)
+TOP_RUN := env LEVEL=hcm PARTITION_VIEWS=$(TOP_VIEW_DIR) PARTITION_INSERTION="$(PARTITION_INSERTION)" openroad -no_init -exit
 
-.PHONY: cts-top route-global-top route-top final-top
+.PHONY: cts-top route-global-top route-top eco-top final-top eco-partition global-route-partition
 
 $(TOP)/stamps/cts: $(TOP)/3_place.odb flow/hcm/cts.tcl $(TOP_BACKEND) FORCE
-	$(call stamp,$(PARTITION_INSERTION))
+	$(call stamp,$(TOP_VIEW_DIR) $(PARTITION_INSERTION))
 
 $(TOP)/4_cts.odb: $(TOP)/stamps/cts
 	$(call run,cts-top,$(TOP)/cts.log,$(TOP_RUN) flow/hcm/cts.tcl)
@@ -197,8 +217,14 @@ $(TOP)/stamps/route: $(TOP)/5_1_grt.odb flow/hcm/route.tcl flow/lib/route_report
 $(TOP)/5_route.odb: $(TOP)/stamps/route
 	$(call run,route-top,$(TOP)/route.log,$(TOP_RUN) flow/hcm/route.tcl)
 
-$(TOP)/stamps/final: $(TOP)/5_route.odb flow/hcm/final.tcl flow/lib/stream_gds.py scripts/layout_picture.py \
-		$(wildcard $(PARTITION)/6_final.gds) $(TOP_BACKEND) FORCE
+$(TOP)/stamps/eco: $(TOP)/5_route.odb flow/lib/eco.tcl flow/hcm/eco.tcl $(TOP_BACKEND) FORCE
+	$(stamp)
+
+$(TOP)/5_eco.odb: $(TOP)/stamps/eco
+	$(call run,eco-top,$(TOP)/eco.log,$(TOP_RUN) flow/lib/eco.tcl)
+
+$(TOP)/stamps/final: $(TOP)/5_eco.odb flow/hcm/final.tcl flow/lib/stream_gds.py scripts/layout_picture.py \
+		$(PARTITION)/6_final.gds $(TOP_BACKEND) FORCE
 	$(call stamp,$(PARTITION_INSERTION))
 
 $(TOP)/6_final.odb: $(TOP)/stamps/final
@@ -207,6 +233,7 @@ $(TOP)/6_final.odb: $(TOP)/stamps/final
 cts-top: $(TOP)/4_cts.odb
 route-global-top: $(TOP)/5_1_grt.odb
 route-top: $(TOP)/5_route.odb
+eco-top: $(TOP)/5_eco.odb
 final-top: $(TOP)/6_final.odb
 
 # Checks
@@ -237,7 +264,7 @@ check-floorplan-bad: $(PARTITION)/3_place.odb
 
 early: $(PARTITION)/3_place.odb $(TOP)/synth.v
 	signoff run signoff/hcm_partition.toml --early $(PARTITION)/3_place.odb --out build/signoff_early_partition
-	signoff run signoff/hcm.toml --early $(TOP)/synth.v --out build/signoff_early_top
+	signoff run signoff/hcm.toml --early $(TOP)/synth.v -D partition_views=$(PARTITION) --out build/signoff_early_top
 
 # Continuous integration: the tests, both levels placed, the floorplan check, early sign-off, and
 # the four-state reset and scan shift simulations

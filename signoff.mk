@@ -181,3 +181,25 @@ utilization-bad:
 	$(call util_bad,tests/cases/util_bad_channel.tcl,$(OWN_TOP_DB),channels,channel u_partition_2 to u_partition_3: channel 65.00 um)
 	$(call util_bad,tests/cases/util_bad_crowded.tcl,$(OWN_PARTITION_DB),partition,hcm_partition utilization [0-9.]+% is outside)
 	@echo "utilization-bad: the script failed on both bad cases, as it must"
+
+# Sign-off: both levels built to GDS and their routed views, the command in full on the partition
+# and then on the top (whose levels check reads the partition's run), and the own checks. Every
+# part runs even when an earlier one fails; the target fails if any did.
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff signoff-partition signoff-top
+
+signoff-partition: final-partition views-final-partition
+	signoff run signoff/hcm_partition.toml -j $(SIGNOFF_CORES) --record
+
+signoff-top: final-top
+	signoff run signoff/hcm.toml -j $(SIGNOFF_CORES) --record
+
+signoff: final-partition views-final-partition final-top
+	@status=0; \
+	for target in signoff-partition signoff-top own-checks sim-scan sim-scan-bad sim-reset sim-reset-bad; do \
+		echo "signoff: $$target"; \
+		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAILED"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "signoff: one or more parts failed"; exit 1; fi; \
+	echo "signoff: every part passed"

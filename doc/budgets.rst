@@ -40,42 +40,45 @@ below follows from that count.
 Partition size
 --------------
 
-At the 50% utilization target, 175,000 um2 of cells needs 350,000 um2, a
-square of about 592 um. The partition is planned at 600 by 600 um
-(360,000 um2), where the cells alone fill 48.6%. Tap cells and the rows lost at
-the edges add a few percent, so the utilization will pass 50% once the taps are
-in. The size is therefore set from the first synthesis.
+The plan set 175,000 um2 of cells, which at the 50% utilization target needs
+350,000 um2, and the first core was 593.4 by 593.0 um. The first back end
+showed that the clock tree, the hold and long-wire buffers and the repair
+bring the partition to 207,300 um2 at global routing, 58.9% of that core. The
+core therefore grows east to 694.6 by 593.0 um (1,510 sites by 218 rows,
+411,900 um2), which holds 207,300 um2 at 50.3%. With its margins the
+partition's outline is 703.8 by 603.8 um. It keeps its height, so that the
+column of four keeps the outline's height.
 
-Each partition can grow to about 620 um before the outline must grow. At
-620 um a partition has 384,400 um2, room for 192,200 um2 of cells at 50%, which
-is 10% above the estimate. At that size the column of four fills the whole
-height of the outline (see `Outline`_).
+The placed partition is held to 38% to 53% by the floorplan check in CI,
+because about ten points are added between placement and the final layout.
+The final figure is measured on the routed partition.
 
 Outline
 -------
 
-The height follows from the partition column. Four partitions and three
-channels of 40 um take 4 x 600 + 3 x 40 = 2,520 um, and 40 um at each end make
-the outline 2.60 mm high. With 620 um partitions the column alone is
-4 x 620 + 3 x 40 = 2,600 um, the whole height.
+The height follows from the partition column. Four partitions of 603.8 um and
+three channels of 40 um take 2,535 um, and the core's margin and the macro
+halo at the south end make the outline 2.60 mm high.
 
 The width follows from the strip west of the notch, which must hold a
 partition, the hub and the bitmap column. A bitmap macro is 479.78 by
-397.5 um, so the strip takes 600 + 330 + 20 + 480 + 20 = 1,450 um with routing
-room on both faces of the macro. Rounded up to 1.50 mm, with about 50 um to
-spare, and with the notch taking 35% of the width, the outline is
-1.50 / 0.65 = 2.31 mm wide. The notch is 2.31 - 1.50 = 0.81 mm wide and
-0.40 x 2.60 = 1.04 mm high.
+397.5 um, so the strip takes 703.8 + 330 + 20 + 479.8 + 20 = 1,554 um from the
+core's west edge, with routing room on both faces of the macro. With the
+notch taking 35% of the width and the core's margin of 9.66 um, the outline
+must be at least 2,405 um wide, and it is drawn 2,430 um wide. The notch is
+2,430 - 1,579.5 = 850.5 um wide and 0.40 x 2.60 = 1.04 mm high.
 
 The charge macros are 455.3 by 446.46 um. Under the notch, a column of three
 takes 3 x 446.46 + 2 x 60 = 1,459 um, or 1,499 um with routing room at both
-ends, which fits in the 2.60 - 1.04 = 1.56 mm below the notch. The bitmap
-column is 3 x 397.5 + 2 x 60 = 1,312.5 um high and centred on the middle of the
-outline, so its lowest macro ends 644 um above the south edge. After the
-60 um spacing, that leaves 584 um for the fourth charge macro and its 20 um of
-room to the edge.
+ends, which fits in the 2.60 - 1.04 = 1.56 mm below the notch. The column
+stands 150 um east of the bitmap column, because the scatter's write data
+pass between the two columns to the bitmaps' far faces, and a 60 um channel
+overflowed in global routing. The bitmap column is 3 x 397.5 + 2 x 60 =
+1,312.5 um high and centred on the middle of the outline, so its lowest macro
+ends 644 um above the south edge. After the 60 um spacing, that leaves 584 um
+for the fourth charge macro and its 20 um of room to the edge.
 
-The outline covers 2.31 x 2.60 - 0.81 x 1.04 = 5.16 mm2.
+The outline covers 2.43 x 2.60 - 0.8505 x 1.04 = 5.43 mm2.
 
 Window bus
 ----------

@@ -14,8 +14,9 @@ out of the south edge. The sizes are derived in Torbernite-HCM budgets
 Outline and regions
 -------------------
 
-The outline is drawn as a polygon in ``initialize_floorplan``, with the notch
-taking 35% of the width and 40% of the height.
+The outline is 2,430 by 2,600 um, drawn as a polygon in
+``initialize_floorplan``, with the notch taking 35% of the width and 40% of
+the height (850.5 by 1,040 um). Each partition is 703.8 by 603.8 um.
 
 .. list-table::
    :header-rows: 1

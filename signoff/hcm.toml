@@ -2,6 +2,10 @@
 include = "signoff/hcm.limits.toml"
 design = "design.json"
 
+# The routed partition's views; early sign-off in CI reads the placed partition's instead
+[vars]
+partition_views = "build/hcm_partition/final"
+
 [files]
 synth = "build/hcm/synth.v"
 odb = "build/hcm/6_final.odb"
@@ -27,9 +31,9 @@ lef = "build/hcm/sram/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 # The hardened partition, placed four times
 [[macro]]
 name = "hcm_partition"
-lef = "build/hcm_partition/hcm_partition.lef"
+lef = "$partition_views/hcm_partition.lef"
 gds = "build/hcm_partition/6_final.gds"
-lib = { slow = "build/hcm_partition/hcm_partition_slow.lib", typical = "build/hcm_partition/hcm_partition_typical.lib", fast = "build/hcm_partition/hcm_partition_fast.lib" }
+lib = { slow = "$partition_views/hcm_partition_slow.lib", typical = "$partition_views/hcm_partition_typical.lib", fast = "$partition_views/hcm_partition_fast.lib" }
 
 # Drivers, loads and the scan port budgets
 
@@ -155,99 +159,80 @@ reason = "held from the access until the acknowledge has passed u_acknowledge_sy
 [power]
 sources.VPWR = [
     ["met5", 1.00, 2567.68],
-    ["met5", 1499.86, 2567.68],
     ["met5", 1.00, 2513.28],
-    ["met5", 1499.86, 2513.28],
     ["met5", 1.00, 2458.88],
-    ["met5", 1499.86, 2458.88],
     ["met5", 1.00, 2404.48],
-    ["met5", 1499.86, 2404.48],
     ["met5", 1.00, 2350.08],
-    ["met5", 1499.86, 2350.08],
     ["met5", 1.00, 2295.68],
-    ["met5", 1499.86, 2295.68],
     ["met5", 1.00, 2241.28],
-    ["met5", 1499.86, 2241.28],
     ["met5", 1.00, 2186.88],
-    ["met5", 1499.86, 2186.88],
     ["met5", 1.00, 2132.48],
-    ["met5", 1499.86, 2132.48],
     ["met5", 1.00, 2078.08],
-    ["met5", 1499.86, 2078.08],
     ["met5", 1.00, 2023.68],
-    ["met5", 1499.86, 2023.68],
     ["met5", 1.00, 1969.28],
-    ["met5", 1499.86, 1969.28],
     ["met5", 1.00, 1914.88],
-    ["met5", 1499.86, 1914.88],
     ["met5", 1.00, 1860.48],
-    ["met5", 1499.86, 1860.48],
     ["met5", 1.00, 1806.08],
-    ["met5", 1499.86, 1806.08],
     ["met5", 1.00, 1751.68],
-    ["met5", 1499.86, 1751.68],
     ["met5", 1.00, 1697.28],
-    ["met5", 1499.86, 1697.28],
     ["met5", 1.00, 1642.88],
-    ["met5", 1499.86, 1642.88],
     ["met5", 1.00, 1588.48],
-    ["met5", 1499.86, 1588.48],
     ["met5", 1.00, 1534.08],
-    ["met5", 2309.00, 1534.08],
+    ["met5", 2429.00, 1534.08],
     ["met5", 1.00, 1479.68],
-    ["met5", 2309.00, 1479.68],
+    ["met5", 2429.00, 1479.68],
     ["met5", 1.00, 1425.28],
-    ["met5", 2309.00, 1425.28],
+    ["met5", 2429.00, 1425.28],
     ["met5", 1.00, 1370.88],
-    ["met5", 2309.00, 1370.88],
+    ["met5", 2429.00, 1370.88],
     ["met5", 1.00, 1316.48],
-    ["met5", 2309.00, 1316.48],
+    ["met5", 2429.00, 1316.48],
     ["met5", 1.00, 1262.08],
-    ["met5", 2309.00, 1262.08],
+    ["met5", 2429.00, 1262.08],
     ["met5", 1.00, 1207.68],
-    ["met5", 2309.00, 1207.68],
+    ["met5", 2429.00, 1207.68],
     ["met5", 1.00, 1153.28],
-    ["met5", 2309.00, 1153.28],
+    ["met5", 2429.00, 1153.28],
     ["met5", 1.00, 1098.88],
-    ["met5", 2309.00, 1098.88],
+    ["met5", 2429.00, 1098.88],
     ["met5", 1.00, 1044.48],
-    ["met5", 2309.00, 1044.48],
+    ["met5", 2429.00, 1044.48],
     ["met5", 1.00, 990.08],
-    ["met5", 2309.00, 990.08],
+    ["met5", 2429.00, 990.08],
     ["met5", 1.00, 935.68],
-    ["met5", 2309.00, 935.68],
+    ["met5", 2429.00, 935.68],
     ["met5", 1.00, 881.28],
-    ["met5", 2309.00, 881.28],
+    ["met5", 2429.00, 881.28],
     ["met5", 1.00, 826.88],
-    ["met5", 2309.00, 826.88],
+    ["met5", 2429.00, 826.88],
     ["met5", 1.00, 772.48],
-    ["met5", 2309.00, 772.48],
+    ["met5", 2429.00, 772.48],
     ["met5", 1.00, 718.08],
-    ["met5", 2309.00, 718.08],
+    ["met5", 2429.00, 718.08],
     ["met5", 1.00, 663.68],
-    ["met5", 2309.00, 663.68],
+    ["met5", 2429.00, 663.68],
     ["met5", 1.00, 609.28],
-    ["met5", 2309.00, 609.28],
+    ["met5", 2429.00, 609.28],
     ["met5", 1.00, 554.88],
-    ["met5", 2309.00, 554.88],
+    ["met5", 2429.00, 554.88],
     ["met5", 1.00, 500.48],
-    ["met5", 2309.00, 500.48],
+    ["met5", 2429.00, 500.48],
     ["met5", 1.00, 446.08],
-    ["met5", 2309.00, 446.08],
+    ["met5", 2429.00, 446.08],
     ["met5", 1.00, 391.68],
-    ["met5", 2309.00, 391.68],
+    ["met5", 2429.00, 391.68],
     ["met5", 1.00, 337.28],
-    ["met5", 2309.00, 337.28],
+    ["met5", 2429.00, 337.28],
     ["met5", 1.00, 282.88],
-    ["met5", 2309.00, 282.88],
+    ["met5", 2429.00, 282.88],
     ["met5", 1.00, 228.48],
-    ["met5", 2309.00, 228.48],
+    ["met5", 2429.00, 228.48],
     ["met5", 1.00, 174.08],
-    ["met5", 2309.00, 174.08],
+    ["met5", 2429.00, 174.08],
     ["met5", 1.00, 119.68],
-    ["met5", 2309.00, 119.68],
+    ["met5", 2429.00, 119.68],
     ["met5", 1.00, 65.28],
-    ["met5", 2309.00, 65.28],
+    ["met5", 2429.00, 65.28],
 ]
 sources.VGND = [
     ["met5", 1.00, 2540.48],
@@ -270,59 +255,59 @@ sources.VGND = [
     ["met5", 1.00, 1615.68],
     ["met5", 1.00, 1561.28],
     ["met5", 1.00, 1506.88],
-    ["met5", 2309.00, 1506.88],
+    ["met5", 2429.00, 1506.88],
     ["met5", 1.00, 1452.48],
-    ["met5", 2309.00, 1452.48],
+    ["met5", 2429.00, 1452.48],
     ["met5", 1.00, 1398.08],
-    ["met5", 2309.00, 1398.08],
+    ["met5", 2429.00, 1398.08],
     ["met5", 1.00, 1343.68],
-    ["met5", 2309.00, 1343.68],
+    ["met5", 2429.00, 1343.68],
     ["met5", 1.00, 1289.28],
-    ["met5", 2309.00, 1289.28],
+    ["met5", 2429.00, 1289.28],
     ["met5", 1.00, 1234.88],
-    ["met5", 2309.00, 1234.88],
+    ["met5", 2429.00, 1234.88],
     ["met5", 1.00, 1180.48],
-    ["met5", 2309.00, 1180.48],
+    ["met5", 2429.00, 1180.48],
     ["met5", 1.00, 1126.08],
-    ["met5", 2309.00, 1126.08],
+    ["met5", 2429.00, 1126.08],
     ["met5", 1.00, 1071.68],
-    ["met5", 2309.00, 1071.68],
+    ["met5", 2429.00, 1071.68],
     ["met5", 1.00, 1017.28],
-    ["met5", 2309.00, 1017.28],
+    ["met5", 2429.00, 1017.28],
     ["met5", 1.00, 962.88],
-    ["met5", 2309.00, 962.88],
+    ["met5", 2429.00, 962.88],
     ["met5", 1.00, 908.48],
-    ["met5", 2309.00, 908.48],
+    ["met5", 2429.00, 908.48],
     ["met5", 1.00, 854.08],
-    ["met5", 2309.00, 854.08],
+    ["met5", 2429.00, 854.08],
     ["met5", 1.00, 799.68],
-    ["met5", 2309.00, 799.68],
+    ["met5", 2429.00, 799.68],
     ["met5", 1.00, 745.28],
-    ["met5", 2309.00, 745.28],
+    ["met5", 2429.00, 745.28],
     ["met5", 1.00, 690.88],
-    ["met5", 2309.00, 690.88],
+    ["met5", 2429.00, 690.88],
     ["met5", 1.00, 636.48],
-    ["met5", 2309.00, 636.48],
+    ["met5", 2429.00, 636.48],
     ["met5", 1.00, 582.08],
-    ["met5", 2309.00, 582.08],
+    ["met5", 2429.00, 582.08],
     ["met5", 1.00, 527.68],
-    ["met5", 2309.00, 527.68],
+    ["met5", 2429.00, 527.68],
     ["met5", 1.00, 473.28],
-    ["met5", 2309.00, 473.28],
+    ["met5", 2429.00, 473.28],
     ["met5", 1.00, 418.88],
-    ["met5", 2309.00, 418.88],
+    ["met5", 2429.00, 418.88],
     ["met5", 1.00, 364.48],
-    ["met5", 2309.00, 364.48],
+    ["met5", 2429.00, 364.48],
     ["met5", 1.00, 310.08],
-    ["met5", 2309.00, 310.08],
+    ["met5", 2429.00, 310.08],
     ["met5", 1.00, 255.68],
-    ["met5", 2309.00, 255.68],
+    ["met5", 2429.00, 255.68],
     ["met5", 1.00, 201.28],
-    ["met5", 2309.00, 201.28],
+    ["met5", 2429.00, 201.28],
     ["met5", 1.00, 146.88],
-    ["met5", 2309.00, 146.88],
+    ["met5", 2429.00, 146.88],
     ["met5", 1.00, 92.48],
-    ["met5", 2309.00, 92.48],
+    ["met5", 2429.00, 92.48],
     ["met5", 1.00, 38.08],
-    ["met5", 2309.00, 38.08],
+    ["met5", 2429.00, 38.08],
 ]

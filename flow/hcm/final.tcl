@@ -8,7 +8,7 @@ source flow/lib/htree.tcl
 source flow/lib/levels.tcl
 source flow/$level/backend.tcl
 
-open_stage $build/5_route.odb
+open_stage $build/5_eco.odb
 set_session_corner slow
 set ::clock_tree_built 1
 read_constraints func
@@ -47,14 +47,8 @@ report_utilization final
 save_picture $build/6_final.shapes $build/6_final.png
 set lefs [concat $kit_tech_lef $kit_cell_lef [level_lefs]]
 set gds [concat $kit_gds [lmap master $sram_masters { string cat $kit_sram_dir/gds/$master.gds }]]
-set empty {}
-if {[file exists build/hcm_partition/6_final.gds]} {
-    lappend gds build/hcm_partition/6_final.gds
-} else {
-    puts "final: build/hcm_partition/6_final.gds does not exist, so hcm_partition stays an empty cell in the GDS"
-    lappend empty hcm_partition
-}
+lappend gds build/hcm_partition/6_final.gds
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 puts [exec $python flow/lib/stream_gds.py --def $build/6_final.def --top $design_top --out $build/6_final.gds \
-    --layers $kit_platform/sky130hd.lyt --lef {*}$lefs --gds {*}$gds --allow-empty {*}$empty 2>@1]
+    --layers $kit_platform/sky130hd.lyt --lef {*}$lefs --gds {*}$gds 2>@1]
 if {[llength $failed]} { error "final: skew or insertion delay across the levels over the limit at $failed" }

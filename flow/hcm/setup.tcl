@@ -11,15 +11,21 @@ proc synth_macro_liberty {} {
 }
 
 # Views of the SRAMs and the partition. The SRAMs have a typical view only, which the
-# constraints derate to each corner.
+# constraints derate to each corner. Floorplan and placement may read the placed partition's
+# views; the back end reads the routed partition's, from the folder that PARTITION_VIEWS names.
+if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) ne ""} {
+    set partition_views $::env(PARTITION_VIEWS)
+} else {
+    set partition_views build/hcm_partition
+}
 proc level_liberty {corner liberty_corner} {
     set views [lmap master $::sram_masters { string cat build/hcm/sram/$master.lib }]
-    lappend views build/hcm_partition/hcm_partition_$corner.lib
+    lappend views $::partition_views/hcm_partition_$corner.lib
     return $views
 }
 proc level_lefs {} {
     set views [lmap master $::sram_masters { string cat build/hcm/sram/$master.lef }]
-    lappend views build/hcm_partition/hcm_partition.lef
+    lappend views $::partition_views/hcm_partition.lef
     return $views
 }
 

@@ -5,6 +5,8 @@ set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_cluster_size 16
 set cts_cluster_diameter 60
+set cts_split_buffer sky130_fd_sc_hd__clkbuf_4
+set cts_sink_slew_limit 0.25
 
 # Clock gate balancing. The tree builder leaves the gated groups up to 0.3 ns apart at the slow
 # corner. The delays are those of each cell in front of a clock gate's input at the slow corner.

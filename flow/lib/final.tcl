@@ -5,7 +5,7 @@ source flow/lib/report.tcl
 source flow/lib/report_tree.tcl
 source flow/$level/backend.tcl
 
-open_stage $build/5_route.odb
+open_stage $build/5_eco.odb
 
 # Database, DEF, netlist and constraints, written before extraction
 write_db $build/6_final.odb

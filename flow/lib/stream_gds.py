@@ -8,6 +8,9 @@ import sys
 import klayout.db as db
 
 
+VIA_LAYERS = [(67, 44), (68, 44), (69, 44), (70, 44)]
+
+
 def parse():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -67,6 +70,16 @@ def main():
     output = db.Layout()
     output.dbu = layout.dbu
     output.create_cell(args.top).copy_tree(top)
+
+    # A routed block carries shapes on every via layer (mcon, via, via2, via3); none on one of
+    # them means that the DEF's vias were lost on the way
+    output_top = output.cell(args.top)
+    for layer, datatype in VIA_LAYERS:
+        index = output.find_layer(layer, datatype)
+        count = 0 if index is None else sum(1 for _ in output_top.begin_shapes_rec(index))
+        print(f"gds: {count} shapes on {layer}/{datatype}")
+        if count == 0:
+            sys.exit(f"gds: FAIL, no shapes on via layer {layer}/{datatype}")
     output.write(args.out)
     print(f"gds: wrote {args.out}, {len(empty)} cells without layout")
 

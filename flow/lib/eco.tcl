@@ -1,0 +1,119 @@
+# Timing ECO on the routed database
+
+source flow/lib/load.tcl
+source flow/lib/report.tcl
+source flow/$level/backend.tcl
+source flow/$level/eco.tcl
+
+open_stage $build/5_route.odb
+source flow/$level/clock.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $kit_dont_use
+set_placement_padding -global -left 1 -right 1
+set_placement_padding -masters $kit_tie_cell -left 1 -right 1
+set block [ord::get_db_block]
+
+# Extract both corners and time the routed layout as the final stage does
+proc read_extraction {tag} {
+    foreach {name liberty_corner extraction} $::kit_corners {
+        if {$name ni $::session_corners} continue
+        extract_parasitics -ext_model_file $::kit_rules_dir/rules.openrcx.sky130A.$extraction.calibre
+        write_spef $::build/eco_${tag}_$name.spef
+    }
+    foreach corner $::session_corners { read_spef -corner $corner $::build/eco_${tag}_$corner.spef }
+}
+
+proc worst_slacks {} {
+    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+    return [list $setup $hold]
+}
+
+# Cells and their masters, to find what a round adds or resizes
+proc cell_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+    return $masters
+}
+
+set_session_corner slow
+set ::clock_tree_built 1
+read_extraction before
+read_constraints func
+read_extraction before
+lassign [worst_slacks] setup hold
+puts [format "eco: routed layout, worst setup %.3f ns at slow, worst hold %.3f ns at fast" $setup $hold]
+report_setup eco_before $build/5_eco.before_setup.rpt
+
+set round 0
+while {($setup < $eco_setup_margin || $hold < $eco_hold_margin) && $round < $eco_rounds} {
+    incr round
+    set before [cell_masters]
+
+    # Open the routed layout to new cells
+    remove_fillers
+    global_route -start_incremental
+    eco_edits
+    if {$hold < $eco_hold_margin} { repair_timing -hold -hold_margin $eco_hold_margin -verbose }
+    if {$setup < $eco_setup_margin} { repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose }
+
+    # Legalize only the new and resized cells
+    set after [cell_masters]
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
+    puts "eco: round $round, [llength $changed] cells added or resized"
+
+    # Route again every net that touches them
+    set nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+    }
+    foreach net [dict values $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/5_eco.drc.rpt -verbose 1
+
+    # Diodes where the new wires break the antenna rules
+    set antenna_round 0
+    while {[check_antennas] && $antenna_round < $antenna_rounds} {
+        incr antenna_round
+        repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+        detailed_route -output_drc $build/5_eco.drc.rpt -verbose 1
+    }
+    filler_placement $fill_cells
+    global_connect
+
+    read_extraction round_$round
+    lassign [worst_slacks] setup hold
+    puts [format "eco: after round %d, worst setup %.3f ns at slow, worst hold %.3f ns at fast" $round $setup $hold]
+}
+if {$round == 0} { puts "eco: nothing to repair" }
+
+# Count the router's remaining markers and antennas
+set markers 0
+if {$round && [file exists $build/5_eco.drc.rpt]} {
+    set stream [open $build/5_eco.drc.rpt]
+    foreach line [split [read $stream] "\n"] { if {[string match "violation type:*" $line]} { incr markers } }
+    close $stream
+}
+set antennas [check_antennas -report_file $build/5_eco.antenna.rpt]
+puts "eco: $markers detailed-routing violations, $antennas nets break the antenna rules"
+
+write_db $build/5_eco.odb
+report_utilization eco
+report_setup eco $build/5_eco.timing.rpt
+if {$markers} { error "eco: $markers detailed-routing violations, see $build/5_eco.drc.rpt" }
