@@ -134,6 +134,17 @@ $(PARTITION)/final/views.done: $(PARTITION)/stamps/views_final
 	$(call run,views-final-fast,$(PARTITION)/views_final_fast.log,env LEVEL=hcm_partition VIEW_CORNER=fast openroad -no_init -exit flow/lib/views_final.tcl)
 	@touch $@
 
+# Views of the globally routed partition, so that the top's back end can start while the partition
+# is routed in detail
+$(PARTITION)/stamps/views_early: $(PARTITION)/5_1_grt.odb flow/lib/views_final.tcl $(BACKEND) FORCE
+	$(stamp)
+
+$(PARTITION)/early/views.done: $(PARTITION)/stamps/views_early
+	$(call run,views-early-slow,$(PARTITION)/views_early_slow.log,env LEVEL=hcm_partition VIEW_STAGE=grt VIEW_CORNER=slow openroad -no_init -exit flow/lib/views_final.tcl)
+	$(call run,views-early-typical,$(PARTITION)/views_early_typical.log,env LEVEL=hcm_partition VIEW_STAGE=grt VIEW_CORNER=typical openroad -no_init -exit flow/lib/views_final.tcl)
+	$(call run,views-early-fast,$(PARTITION)/views_early_fast.log,env LEVEL=hcm_partition VIEW_STAGE=grt VIEW_CORNER=fast openroad -no_init -exit flow/lib/views_final.tcl)
+	@touch $@
+
 synth-partition: $(PARTITION)/synth.v
 floorplan-partition: $(PARTITION)/2_floorplan.odb
 place-partition: $(PARTITION)/3_place.odb
@@ -143,6 +154,7 @@ global-route-partition: $(PARTITION)/5_1_grt.odb
 eco-partition: $(PARTITION)/5_eco.odb
 final-partition: $(PARTITION)/6_final.odb $(PARTITION)/6_final.gds
 views-final-partition: $(PARTITION)/final/views.done
+views-early-partition: $(PARTITION)/early/views.done
 route-partition: final-partition views-final-partition
 
 # Top
@@ -179,16 +191,21 @@ floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb
 
 # Top back end: the H-tree and the register trees, routing, and the final files. Every stage reads
-# the routed partition's views, so it reruns when their content changes. TOP_VIEWS=placed reads the
-# placed partition's views instead, to try the top before the partition is routed; their clock has
-# no tree, so PARTITION_INSERTION then gives its insertion delay as "slow LEAST MOST fast LEAST
-# MOST" in ns, from the partition's clock report.
+# the partition's views and reruns when their content changes. By default these are the views of
+# the globally routed partition (TOP_VIEWS=early), so that the top is built while the partition is
+# routed in detail; sign-off and the project's own checks then judge the top with the routed
+# partition's views and extraction. TOP_VIEWS=routed waits for those views instead, and
+# TOP_VIEWS=placed reads the placed partition's, whose clock has no tree: PARTITION_INSERTION then
+# gives its insertion delay as "slow LEAST MOST fast LEAST MOST" in ns.
 
-TOP_VIEWS ?= routed
+TOP_VIEWS ?= early
 PARTITION_INSERTION ?=
 ifeq ($(TOP_VIEWS),placed)
 TOP_VIEW_DIR := $(PARTITION)
 TOP_VIEW_FILES := $(PARTITION_VIEWS)
+else ifeq ($(TOP_VIEWS),early)
+TOP_VIEW_DIR := $(PARTITION)/early
+TOP_VIEW_FILES := $(PARTITION)/early/views.done
 else
 TOP_VIEW_DIR := $(PARTITION)/final
 TOP_VIEW_FILES := $(PARTITION)/final/views.done
@@ -197,7 +214,7 @@ TOP_BACKEND := flow/hcm/setup.tcl flow/hcm/backend.tcl flow/hcm/clock.tcl flow/l
 	flow/lib/balance.tcl flow/lib/report_tree.tcl $(LIBRARY) $(TOP_SDC) $(TOP_VIEW_FILES)
 TOP_RUN := env LEVEL=hcm PARTITION_VIEWS=$(TOP_VIEW_DIR) PARTITION_INSERTION="$(PARTITION_INSERTION)" openroad -no_init -exit
 
-.PHONY: cts-top route-global-top route-top eco-top final-top eco-partition global-route-partition
+.PHONY: cts-top route-global-top route-top eco-top final-top eco-partition global-route-partition views-early-partition
 
 $(TOP)/stamps/cts: $(TOP)/3_place.odb flow/hcm/cts.tcl $(TOP_BACKEND) FORCE
 	$(call stamp,$(TOP_VIEW_DIR) $(PARTITION_INSERTION))

@@ -4,29 +4,39 @@ source flow/lib/load.tcl
 source flow/lib/report.tcl
 source flow/lib/report_tree.tcl
 
-# One corner only: with several loaded, every view would get the slow clock-to-output
+# One corner only: with several loaded, every view would get the slow clock-to-output. VIEW_STAGE=grt
+# writes the views of the globally routed partition, with parasitics estimated from placement, so the
+# top can start while the partition is routed in detail.
 set corner $::env(VIEW_CORNER)
-open_stage $build/6_final.odb [list $corner]
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
+set views $build/[expr {$stage eq "grt" ? "early" : "final"}]
+open_stage $build/[expr {$stage eq "grt" ? "5_1_grt" : "6_final"}].odb [list $corner]
 set_session_corner $corner
-file mkdir $build/final
+file mkdir $views
 
 # The constraints without the driving cell, which write_timing_model would fold into every arc.
-# They are read once the extracted parasitics are in, so that the port delays count from the
-# extracted mean arrival, and the parasitics are read again after the loads that they set.
+# They are read once the parasitics are in, so that the port delays count from the mean arrival,
+# and the extracted parasitics are read again after the loads that they set.
 set timing_view 1
 set ::clock_tree_built 1
-read_spef $build/6_final_$corner.spef
-read_constraints func
-read_spef $build/6_final_$corner.spef
+if {$stage eq "grt"} {
+    estimate_parasitics -placement
+    read_constraints func
+    estimate_parasitics -placement
+} else {
+    read_spef $build/6_final_$corner.spef
+    read_constraints func
+    read_spef $build/6_final_$corner.spef
+}
 
 # Latency, skew and clock-pin slew at this corner alone
-report_clock_tree views $build/final/clock_$corner.rpt
+report_clock_tree views $views/clock_$corner.rpt
 
 # The clock is propagated, so the view carries the partition's own insertion delay
-write_timing_model -scene $corner -library_name ${design_top}_$corner -cell_name $design_top $build/final/${design_top}_$corner.lib
-puts "views: wrote $build/final/${design_top}_$corner.lib"
+write_timing_model -scene $corner -library_name ${design_top}_$corner -cell_name $design_top $views/${design_top}_$corner.lib
+puts "views: wrote $views/${design_top}_$corner.lib"
 
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build/final/$design_top.lef
-    puts "views: wrote $build/final/$design_top.lef"
+    write_abstract_lef -bloat_occupied_layers $views/$design_top.lef
+    puts "views: wrote $views/$design_top.lef"
 }
