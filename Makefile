@@ -179,8 +179,8 @@ $(TOP)/stamps/floorplan: $(TOP)/synth.v $(TOP)/sram/views.done $(PARTITION)/hcm_
 $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
 	$(call run,floorplan-top,$(TOP)/floorplan.log,env LEVEL=hcm openroad -no_init -exit flow/hcm/floorplan.tcl)
 
-$(TOP)/stamps/place: $(TOP)/2_floorplan.odb $(PARTITION_VIEWS) flow/hcm/setup.tcl flow/hcm/clock.tcl \
-		flow/lib/place.tcl flow/lib/scan.tcl scripts/layout_picture.py $(LIBRARY) $(TOP_SDC) FORCE
+$(TOP)/stamps/place: $(TOP)/2_floorplan.odb $(PARTITION_VIEWS) $(PARTITION)/3_place.odb flow/hcm/setup.tcl \
+		flow/hcm/clock.tcl flow/lib/place.tcl flow/lib/scan.tcl scripts/layout_picture.py $(LIBRARY) $(TOP_SDC) FORCE
 	$(stamp)
 
 $(TOP)/3_place.odb: $(TOP)/stamps/place
@@ -260,7 +260,7 @@ check-floorplan: $(PARTITION)/3_place.odb $(TOP)/3_place.odb
 	$(call run,check-floorplan-top,$(TOP)/check_floorplan.log,env LEVEL=hcm openroad -no_init -exit scripts/check_floorplan.tcl)
 
 # The check must fail on each bad case, and say why
-check-floorplan-bad: $(PARTITION)/3_place.odb
+check-floorplan-bad: $(PARTITION)/3_place.odb $(TOP)/3_place.odb
 	@echo "check-floorplan-bad: moved link pin"
 	@env LEVEL=hcm_partition openroad -no_init -exit tests/cases/floorplan_bad_link_pin.tcl > $(PARTITION)/floorplan_bad_link_pin.log 2>&1 \
 		|| { tail -5 $(PARTITION)/floorplan_bad_link_pin.log; exit 1; }
@@ -277,7 +277,17 @@ check-floorplan-bad: $(PARTITION)/3_place.odb
 	@grep -q 'FAIL routing: the database.s top routing layer is met4' $(PARTITION)/check_bad_settings.log \
 		|| { echo "check-floorplan-bad: the check failed for another reason"; cat $(PARTITION)/check_bad_settings.log; exit 1; }
 	@grep '^check: FAIL' $(PARTITION)/check_bad_settings.log
-	@echo "check-floorplan-bad: the check failed on both bad cases, as it must"
+	@echo "check-floorplan-bad: partition chain entered without a lockup latch, tie net named after a port"
+	@env LEVEL=hcm openroad -no_init -exit tests/cases/floorplan_bad_lockup.tcl > $(TOP)/floorplan_bad_lockup.log 2>&1 \
+		|| { tail -5 $(TOP)/floorplan_bad_lockup.log; exit 1; }
+	@if env LEVEL=hcm CHECK_ODB=$(TOP)/floorplan_bad_lockup.odb \
+		openroad -no_init -exit scripts/check_floorplan.tcl > $(TOP)/check_bad_lockup.log 2>&1; then \
+		echo "check-floorplan-bad: the check passed a chain without its lockup latch"; exit 1; fi
+	@grep -q 'FAIL scan: chain [0-9] enters u_partition_2/1 without a lockup latch' $(TOP)/check_bad_lockup.log \
+		&& grep -q 'FAIL names: 1 nets carry the name of a port that they are not on, such as .scan_out.0.' $(TOP)/check_bad_lockup.log \
+		|| { echo "check-floorplan-bad: the check failed for another reason"; cat $(TOP)/check_bad_lockup.log; exit 1; }
+	@grep '^check: FAIL' $(TOP)/check_bad_lockup.log
+	@echo "check-floorplan-bad: the check failed on all three bad cases, as it must"
 
 early: $(PARTITION)/3_place.odb $(TOP)/synth.v
 	signoff run signoff/hcm_partition.toml --early $(PARTITION)/3_place.odb --out build/signoff_early_partition

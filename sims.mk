@@ -24,7 +24,8 @@ sim-reset-bad:
 sim-scan:
 	python3 scripts/sim_scan.py hcm_partition hcm
 
-# The scan simulation must fail on a partition netlist with one chain broken, and say which
+# The scan simulation must fail on a partition netlist with one chain broken, and say which: at the
+# partition, and at the top in exactly the chains that enter chain 1 of a partition
 sim-scan-bad:
 	@echo "sim-scan-bad: simulating the partition netlist with chain 1 broken by tests/cases/sim_scan_bad.py"
 	@rm -rf $(SIM_OUT)/scan_bad && mkdir -p $(SIM_OUT)/scan_bad
@@ -37,4 +38,13 @@ sim-scan-bad:
 	@grep -q 'chain 1 on clk: .* FAIL' $(SIM_OUT)/scan_bad.log && grep -q '^sim-scan: FAIL hcm_partition: 1 of 4 chains wrong' $(SIM_OUT)/scan_bad.log \
 		|| { cat $(SIM_OUT)/scan_bad.log; echo "sim-scan-bad: the simulation failed for another reason"; exit 1; }
 	@grep 'FAIL' $(SIM_OUT)/scan_bad.log
-	@echo "sim-scan-bad: the simulation failed on the broken chain, as it must"
+	@echo "sim-scan-bad: simulating the top with the broken partition netlist in all four partitions"
+	@if python3 scripts/sim_scan.py hcm --out $(SIM_OUT)/scan_bad_top \
+		--block-netlist $(SIM_OUT)/scan_bad/hcm_partition_bad.v > $(SIM_OUT)/scan_bad_top.log 2>&1; then \
+		cat $(SIM_OUT)/scan_bad_top.log; echo "sim-scan-bad: the top simulation passed a broken partition chain"; exit 1; fi
+	@grep -q '^sim-scan: FAIL hcm: [0-9] of 8 chains wrong' $(SIM_OUT)/scan_bad_top.log \
+		&& ! grep 'on clk: .* FAIL' $(SIM_OUT)/scan_bad_top.log | grep -qv 'u_partition_[0-3]/1[ ,]' \
+		&& ! grep 'on clk: .* pass' $(SIM_OUT)/scan_bad_top.log | grep -q 'u_partition_[0-3]/1[ ,]' \
+		|| { cat $(SIM_OUT)/scan_bad_top.log; echo "sim-scan-bad: the top simulation failed for another reason"; exit 1; }
+	@grep 'FAIL' $(SIM_OUT)/scan_bad_top.log
+	@echo "sim-scan-bad: the simulation failed on the broken chain at both levels, as it must"

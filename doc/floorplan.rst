@@ -115,7 +115,30 @@ the same x as ``low_in[p]``, and ``high_in[p]`` at the same x as
 
 The floorplan check (``scripts/check_floorplan``) holds the placed design to
 these rules, with the utilization, keep-outs, pin sides, macro orientations,
-chains and routing layers.
+scan chains and routing layers.
+
+Scan chains
+~~~~~~~~~~~
+
+The flow stitches the chains after global placement, by where the flops
+landed. In the partition, each of the four ``clk`` chains takes a band of
+rows and runs from ``scan_in[k]`` to ``scan_out[k]``. At the top, each of the
+seven ``clk`` chains takes a band of the top's flops from south to north and
+then two or three partition chains, in the order of the partitions' scan pins
+from south to north. The flow traces the partition's chain lengths in its
+placed database and gives each chain as many top flops as brings it to the
+common length. The ``pclk`` chain holds only the top's ``pclk`` flops. A
+synchronizer's first stage is always followed by its second stage, so no chain
+ends on a first stage.
+
+Each partition chain is entered through a lockup latch
+(``sky130_fd_sc_hd__dlxtn_1``) whose ``GATE_N`` is on the ``clk`` net of the
+top's flops. The latch holds the bit while ``clk`` is high, which is when the
+partition's own clock tree may still be delaying its flops. It stands in the
+hub just outside the halo, within 50 um of the partition's scan pin. Where a
+chain goes from one partition to the next, the next partition's latch also
+serves the one that the chain leaves. The last partition on a chain drives
+``scan_out`` directly.
 
 Clock
 -----

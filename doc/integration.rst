@@ -96,11 +96,31 @@ is given in Torbernite-HCM budgets (Port delays).
 Scan
 ----
 
-The block has its own scan chains on ``scan_in`` and ``scan_out``, with
+The block has eight scan chains on ``scan_in`` and ``scan_out``, with
 ``scan_en`` and ``scan_mode``, all on the west edge. Tie ``scan_mode`` and
 ``scan_en`` low in functional use. In mode ``shift`` both clocks run at the
-scan shift frequency. Each chain holds flops of one clock only, and the
-hand-off lists each chain's clock and length after scan insertion.
+scan shift frequency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - chain
+     - clock
+     - content
+   * - 0 to 6
+     - ``clk``
+     - a band of the top's flops, then two or three of the partitions' own
+       chains, each behind a lockup latch
+   * - 7
+     - ``pclk``
+     - the flops of the APB bridge's ``pclk`` side and of its reset
+       synchronizer
+
+The seven ``clk`` chains are about equally long. The lockup latches are open
+while ``clk`` is low, so they add no shift cycle, and you shift each chain by
+its number of flops. The hand-off lists each chain's length after scan
+insertion.
 
 Notch and routing
 -----------------

@@ -95,7 +95,7 @@ Top-level ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8, 8
-     - scan chains
+     - scan chains, 0 to 6 on ``clk`` through the partitions, 7 on ``pclk``
 
 A transfer on either handshake takes place in a cycle in which valid and ready
 are both high at the rising edge of ``clk``. ``hit_ready`` and
@@ -653,8 +653,11 @@ new value. After ``presetn`` is released, the ``pclk`` side starts no access
 until it sees the acknowledge low, so a new access may wait a few cycles.
 
 In mode ``shift``, ``scan_mode`` bypasses both reset synchronizers and enables
-every clock gate. Chains never mix ``clk`` and ``pclk``, and a lockup latch
-sits where a chain crosses between the top and a partition. Clock gates
+every clock gate. Chains never mix ``clk`` and ``pclk``. Chains 0 to 6 run on
+``clk`` and carry every chain of the four partitions, and chain 7 runs on
+``pclk``. Each partition chain is entered through a lockup latch that is open
+while ``clk`` is low, so a chain shifts one bit per cycle through every flop
+and its length is its number of flops. Clock gates
 (``sky130_fd_sc_hd__sdlclkp``) gate the partitions' window, shift and row
 registers, the slice register and the merger's table.
 

@@ -7,6 +7,9 @@ set utilization_tolerance 3.0
 # placement and the final layout, so a placed partition may lie that far below the target
 set placement_growth 12.0
 
+# A lockup latch is legalized just outside the 20 um halo in front of the partition pin that it feeds
+set lockup_reach 50.0
+
 proc problem {message} {
     puts "check: FAIL $message"
     incr ::problems
@@ -151,7 +154,8 @@ proc check_utilization {} {
     if {$utilization < $low || $utilization > $high} { problem $message } else { passed $message }
 }
 
-# Follows a net through buffers to the scan inputs and ports it reaches
+# Follows a net through buffers to the scan inputs, latches, block scan inputs and scan outputs that
+# it reaches: {flop INST}, {latch INST}, {block INST INDEX} or {port NAME}
 proc scan_successors {net} {
     set found {}
     set nets [list $net]
@@ -168,10 +172,14 @@ proc scan_successors {net} {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
-            set master [[$inst getMaster] getName]
+            set master [$inst getMaster]
             if {$pin eq "SCD"} {
                 lappend found [list flop $inst]
-            } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal)} $master] && $pin eq "A"} {
+            } elseif {$pin eq "D" && ([$master findMTerm GATE_N] ne "NULL" || [$master findMTerm GATE] ne "NULL")} {
+                lappend found [list latch $inst]
+            } elseif {[$master isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> index]} {
+                lappend found [list block $inst $index]
+            } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal)} [$master getName]] && $pin eq "A"} {
                 set next [[$inst findITerm X] getNet]
                 if {$next ne "NULL"} { lappend nets $next }
             }
@@ -180,35 +188,118 @@ proc scan_successors {net} {
     return $found
 }
 
+# A lockup latch: the kit's cell, open while its clock is low, with GATE_N on a net that clocks
+# scan flops of the chain's clock, beside the block pin that it feeds
+proc check_latch {latch index block_pin} {
+    set name [$latch getName]
+    if {[[$latch getMaster] getName] ne $::kit_lockup_latch} {
+        problem "scan: chain $index passes $name, a [[$latch getMaster] getName], not a $::kit_lockup_latch"
+        return
+    }
+    set gate [$latch findITerm GATE_N]
+    set net [$gate getNet]
+    set clocked 0
+    if {$net ne "NULL"} {
+        set twins [dict values [dict create {*}$::kit_scan_twins]]
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] getName] in $twins} { incr clocked }
+        }
+    }
+    if {!$clocked} { problem "scan: the GATE_N of $name clocks no scan flop" }
+    if {$block_pin ne "NULL"} {
+        lassign [box_centre [$latch getBBox]] x y
+        lassign [box_centre [$block_pin getBBox]] pin_x pin_y
+        set distance [expr {hypot($x - $pin_x, $y - $pin_y)}]
+        if {$distance > $::lockup_reach} {
+            problem [format "scan: %s is %.1f um from the pin that it feeds, over %.0f" $name $distance $::lockup_reach]
+        }
+    }
+}
+
 proc check_scan {} {
     set twins [dict values [dict create {*}$::kit_scan_twins]]
     set all {}
     foreach inst [$::block getInsts] {
         if {[[$inst getMaster] getName] in $twins} { dict set all $inst 1 }
     }
+    set lengths {}
+    if {[info exists ::scan_partition_database]} {
+        lassign [block_chain_lengths $::scan_partition_database] master lengths
+        puts "check: $master chains of [join [dict values $lengths] {, }] flops in $::scan_partition_database"
+    }
     set expected 0
     foreach {clock count} $::scan_chains { incr expected $count }
     set chained {}
+    set entered {}
+    set latch_count 0
     for {set index 0} {$index < $expected} {incr index} {
         set net [[port "scan_in\[$index\]"] getNet]
         if {$net eq "NULL"} { problem "scan: scan_in\[$index\] is not connected"; continue }
         set chain {}
         set clocks {}
+        set latches {}
+        set segments {}
+        set inside 0
+        set previous port
         set end ""
+        set broken 0
         while {1} {
             set next [scan_successors $net]
             if {[llength $next] != 1} {
                 problem "scan: chain $index branches or stops after [llength $chain] flops ($next)"
+                set broken 1
                 break
             }
-            lassign [lindex $next 0] kind item
+            lassign [lindex $next 0] kind item pin_index
+            if {$previous eq "flop"} {
+                set last [[lindex $chain end] getName]
+                foreach pattern $::synchronizer_first_stages {
+                    if {![string match $pattern $last] || $kind eq "flop"} continue
+                    if {$kind eq "port"} {
+                        problem "scan: chain $index ends on synchronizer stage $last"
+                    } else {
+                        problem "scan: chain $index follows synchronizer stage $last with a $kind"
+                    }
+                }
+            }
+            if {$previous eq "block" && $kind ni {latch port}} {
+                problem "scan: chain $index leaves [lindex $segments end] for a $kind without a lockup latch"
+            }
             if {$kind eq "port"} { set end $item; break }
-            if {[dict exists $chained $item]} { problem "scan: [$item getName] is on two chains"; break }
-            dict set chained $item 1
-            lappend chain $item
-            dict set clocks [clock_source [$item findITerm CLK]] 1
-            set net [[$item findITerm Q] getNet]
+            if {[dict exists $chained $item] && $kind ne "block"} { problem "scan: [$item getName] is on two chains"; set broken 1; break }
+            switch $kind {
+                flop {
+                    dict set chained $item 1
+                    lappend chain $item
+                    dict set clocks [clock_source [$item findITerm CLK]] 1
+                    set net [[$item findITerm Q] getNet]
+                }
+                latch {
+                    dict set chained $item 1
+                    lappend latches $item
+                    dict set clocks [clock_source [$item findITerm GATE_N]] 1
+                    set net [[$item findITerm Q] getNet]
+                }
+                block {
+                    set segment "[$item getName]/$pin_index"
+                    if {[dict exists $entered $segment]} { problem "scan: $segment is on two chains"; set broken 1; break }
+                    dict set entered $segment 1
+                    set block_pin [$item findITerm "scan_in\[$pin_index\]"]
+                    if {$previous ne "latch"} {
+                        problem "scan: chain $index enters $segment without a lockup latch"
+                    } else {
+                        check_latch [lindex $latches end] $index $block_pin
+                    }
+                    lappend segments $segment
+                    if {[dict exists $lengths $pin_index]} { incr inside [dict get $lengths $pin_index] }
+                    dict set clocks [clock_source [$item findITerm clk]] 1
+                    set net [[$item findITerm "scan_out\[$pin_index\]"] getNet]
+                    if {$net eq "NULL"} { problem "scan: chain $index stops at the scan_out pin of $segment"; set broken 1; break }
+                }
+            }
+            set previous $kind
         }
+        if {$broken} continue
         if {$end ne "scan_out\[$index\]"} {
             problem "scan: chain $index ends on [expr {$end eq {} ? {nothing} : $end}], not scan_out\[$index\]"
             continue
@@ -217,18 +308,21 @@ proc check_scan {} {
             problem "scan: chain $index mixes clocks [dict keys $clocks]"
             continue
         }
-        set last [[lindex $chain end] getName]
-        foreach pattern $::synchronizer_first_stages {
-            if {[string match $pattern $last]} { problem "scan: chain $index ends on synchronizer stage $last" }
+        incr latch_count [llength $latches]
+        if {[llength $segments]} {
+            passed "scan: chain $index on [dict keys $clocks], [llength $chain] flops at the top,\
+                [llength $segments] partition chains ($inside flops), [llength $latches] latches, length\
+                [expr {[llength $chain] + $inside}], scan_in\[$index\] to scan_out\[$index\]"
+        } else {
+            passed "scan: chain $index, [llength $chain] flops on [dict keys $clocks], scan_in\[$index\] to scan_out\[$index\]"
         }
-        passed "scan: chain $index, [llength $chain] flops on [dict keys $clocks], scan_in\[$index\] to scan_out\[$index\]"
         dict lappend per_clock [dict keys $clocks] $index
     }
     foreach {clock count} $::scan_chains {
         set found [expr {[info exists per_clock] && [dict exists $per_clock $clock] ? [llength [dict get $per_clock $clock]] : 0}]
         if {$found != $count} { problem "scan: $found chains on $clock, the flow's setting is $count" }
     }
-    set missing [expr {[dict size $all] - [dict size $chained]}]
+    set missing [expr {[dict size $all] + $latch_count - [dict size $chained]}]
     if {$missing} {
         problem "scan: $missing of [dict size $all] scan flops are on no chain"
     } else {
@@ -236,6 +330,40 @@ proc check_scan {} {
     }
     set ports [llength [ports_matching {scan_in\[*}]]
     if {$ports != $expected} { problem "scan: $ports scan inputs for $expected chains" }
+
+    # Every chain of every block instance on a chain, and every latch on a chain
+    set blocks 0
+    set unused {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![regexp {^scan_in\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> pin_index]} continue
+            incr blocks
+            if {![dict exists $entered "[$inst getName]/$pin_index"]} { lappend unused "[$inst getName]/$pin_index" }
+        }
+    }
+    if {[llength $unused]} {
+        problem "scan: [llength $unused] of $blocks partition chains are on no chain, such as [lrange $unused 0 3]"
+    } elseif {$blocks} {
+        passed "scan: all $blocks partition chains are on a chain, through $latch_count lockup latches"
+    }
+    set stray {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $::kit_lockup_latch && ![dict exists $chained $inst]} { lappend stray [$inst getName] }
+    }
+    if {[llength $stray]} { problem "scan: [llength $stray] lockup latches on no chain, such as [lrange $stray 0 2]" }
+
+    # No net keeps the name of a port that it is not on
+    set named {}
+    foreach bterm [$::block getBTerms] {
+        set net [$::block findNet [$bterm getName]]
+        if {$net ne "NULL" && $net ne [$bterm getNet]} { lappend named [$net getName] }
+    }
+    if {[llength $named]} {
+        problem "names: [llength $named] nets carry the name of a port that they are not on, such as [lrange $named 0 3]"
+    } else {
+        passed "names: every net named after a port is on that port"
+    }
 }
 
 proc check_partition {} {

@@ -13,6 +13,8 @@ import time
 
 PERIOD_NS = 50
 MARGIN = 64
+COMPARED = 512
+TOGGLE = 16
 SEED = 20
 TIMEOUT_S = 1800
 
@@ -35,16 +37,22 @@ def run(command, log, env=None, timeout=TIMEOUT_S):
 
 def read_chains(path):
     chains = []
+    blocks = {}
     flops = on_chains = None
-    pattern = re.compile(r"chain (\d+) clock (\S*) length (\d+) inverted (\d) latches (\d+) trace \{(.*?)\} first")
+    pattern = re.compile(r"chain (\d+) clock (\S*) length (\d+) inverted (\d) latches (\d+) segments \{(.*?)\} "
+                         r"trace \{(.*?)\} first")
     with open(path) as handle:
         for line in handle:
             match = pattern.match(line)
             if match:
                 chains.append({
-                    "index": int(match[1]), "clock": match[2], "length": int(match[3]),
-                    "inverted": int(match[4]), "latches": int(match[5]), "trace": match[6],
+                    "index": int(match[1]), "clock": match[2], "flops": int(match[3]), "length": int(match[3]),
+                    "inverted": int(match[4]), "latches": int(match[5]), "segments": match[6].split(),
+                    "trace": match[7],
                 })
+            elif line.startswith("block "):
+                fields = line.split()
+                blocks[fields[1]] = fields[2]
             elif line.startswith("flops "):
                 fields = line.split()
                 flops, on_chains = int(fields[1]), int(fields[3])
@@ -52,7 +60,7 @@ def read_chains(path):
                 raise Failure(f"unparsed line in {path}: {line.strip()}")
     if flops is None or not chains:
         raise Failure(f"{path} is incomplete")
-    return chains, flops, on_chains
+    return chains, blocks, flops, on_chains
 
 
 def planned_chains(level):
@@ -139,6 +147,19 @@ def write_testbench(path, level, ports, clocks, resets, chain_count, cycles):
         handle.write("\n".join(lines) + "\n")
 
 
+def sparse_pattern(generator, cycles):
+    """Random bits that change on about one cycle in TOGGLE. The logic behind the flops then stays
+    mostly quiet, which halves the top's simulation time, and each change still shows the chain's
+    delay."""
+    bit = generator.choice("01")
+    bits = []
+    for _ in range(cycles):
+        if generator.random() < 1 / TOGGLE:
+            bit = "1" if bit == "0" else "0"
+        bits.append(bit)
+    return "".join(bits)
+
+
 def judge(chain, pattern, outputs):
     """Compare one chain's output with its input delayed by the chain length"""
     length = chain["length"]
@@ -156,15 +177,61 @@ def judge(chain, pattern, outputs):
     return compared, wrong, delay
 
 
-def simulate(level, out, netlist, cells, export_only):
+def export(level, out):
+    """Write the level's netlist from its placed database and trace its chains"""
     print(f"sim-scan: {level}: writing the scan netlist and tracing chains, log in {os.path.relpath(out)}/export.log")
     env = dict(os.environ, LEVEL=level, SCAN_DB=f"build/{level}/3_place.odb", SCAN_OUT=out)
     run(["openroad", "-no_init", "-exit", "scripts/sim_scan.tcl"], f"{out}/export.log", env=env)
-    chains, flops, on_chains = read_chains(f"{out}/chains.txt")
+    return read_chains(f"{out}/chains.txt")
+
+
+def block_chains(master):
+    """The chains and netlist of a hardened block, from its own export, which is written again if it is
+    missing or older than the block's placed database"""
+    out = os.path.abspath(f"build/{master}/scan_sim")
+    database = f"build/{master}/3_place.odb"
+    if not os.path.isfile(database):
+        raise Failure(f"{database} is missing")
+    files = [f"{out}/{master}.v", f"{out}/chains.txt"]
+    if all(os.path.isfile(path) and os.path.getmtime(path) >= os.path.getmtime(database) for path in files):
+        chains = read_chains(f"{out}/chains.txt")[0]
+        print(f"sim-scan: {master}: reading its chains and netlist from {os.path.relpath(out)}")
+    else:
+        os.makedirs(out, exist_ok=True)
+        chains = export(master, out)[0]
+    broken = [chain["index"] for chain in chains if chain["trace"] != "ok" or chain["segments"]]
+    if broken:
+        raise Failure(f"{master}: chains {broken} of its own export are broken")
+    return {str(chain["index"]): chain for chain in chains}, f"{out}/{master}.v"
+
+
+def simulate(level, out, netlist, block_netlist, cells, export_only):
+    chains, blocks, flops, on_chains = export(level, out)
     netlist = netlist or f"{out}/{level}.v"
 
-    # Check the traced chains against the flow's plan
+    # Add the blocks' chains that each chain enters
     problems = []
+    netlists = []
+    inside = {}
+    for master in sorted(set(blocks.values())):
+        inside[master], block_file = block_chains(master)
+        netlists.append(block_netlist or block_file)
+    used = {segment for chain in chains for segment in chain["segments"]}
+    for name, master in sorted(blocks.items()):
+        for index in inside[master]:
+            if f"{name}/{index}" not in used:
+                problems.append(f"{name}/{index} is on no chain")
+    for chain in chains:
+        for segment in chain["segments"]:
+            name, index = segment.split("/")
+            if index not in inside[blocks[name]]:
+                problems.append(f"chain {chain['index']} enters {segment}, which {blocks[name]} does not have")
+                continue
+            entered = inside[blocks[name]][index]
+            chain["length"] += entered["length"]
+            chain["inverted"] ^= entered["inverted"]
+
+    # Check the traced chains against the flow's plan
     plan = planned_chains(level)
     if [chain["clock"] for chain in chains] != plan:
         problems.append(f"chains on {[chain['clock'] for chain in chains]}, the flow asks for {plan}")
@@ -177,7 +244,11 @@ def simulate(level, out, netlist, cells, export_only):
         print(f"sim-scan: FAIL {level}: {problem}")
     if problems:
         raise Failure(f"{level}: the database's chains are broken")
-    print(f"sim-scan: {level}: {len(chains)} chains hold all {flops} scan flops")
+    entered = ""
+    if used:
+        latches = sum(chain["latches"] for chain in chains)
+        entered = f", {len(used)} chains of {len(blocks)} blocks and {latches} lockup latches"
+    print(f"sim-scan: {level}: {len(chains)} chains hold all {flops} scan flops{entered}")
     if export_only:
         return
 
@@ -187,17 +258,18 @@ def simulate(level, out, netlist, cells, export_only):
     resets = {entry["port"]: entry["active"] for entry in [design["reset"]] + design.get("more_resets", [])}
     clocks = sorted({entry["port"] for entry in design["clocks"]} | {chain["clock"] for chain in chains})
     longest = max(chain["length"] for chain in chains)
-    cycles = 2 * longest + MARGIN
+    cycles = longest + COMPARED
     generator = random.Random(SEED)
-    patterns = ["".join(generator.choice("01") for _ in range(cycles)) for _ in chains]
+    patterns = [sparse_pattern(generator, cycles) for _ in chains]
     with open(f"{out}/pattern.txt", "w") as handle:
         for cycle in range(cycles):
             handle.write("".join(patterns[chain][cycle] for chain in reversed(range(len(chains)))) + "\n")
     write_testbench(f"{out}/scan_tb.v", level, netlist_ports(netlist, level), clocks, resets, len(chains), cycles)
 
-    print(f"sim-scan: {level}: compiling {os.path.relpath(netlist)} with Icarus, log in {os.path.relpath(out)}/compile.log")
+    names = " and ".join(os.path.relpath(path) for path in [netlist] + netlists)
+    print(f"sim-scan: {level}: compiling {names} with Icarus, log in {os.path.relpath(out)}/compile.log")
     run(["iverilog", "-DFUNCTIONAL", "-DUNIT_DELAY=", "-s", "scan_tb", "-o", f"{out}/scan_tb.vvp",
-         f"{out}/scan_tb.v", os.path.abspath(netlist), f"{out}/stubs.v",
+         f"{out}/scan_tb.v", os.path.abspath(netlist), *[os.path.abspath(path) for path in netlists], f"{out}/stubs.v",
          f"{cells}/primitives.v", f"{cells}/sky130_fd_sc_hd.v"], f"{out}/compile.log")
     print(f"sim-scan: {level}: shifting {cycles} cycles at {PERIOD_NS} ns, log in {os.path.relpath(out)}/sim.log")
     started = time.time()
@@ -230,7 +302,11 @@ def simulate(level, out, netlist, cells, export_only):
         if wrong:
             found = f"delay {delay}" if delay is not None else "no delay"
             detail += f", {len(wrong)} differ, first at cycle {wrong[0]}, the output matches {found}"
-        line = f"chain {chain['index']} on {chain['clock']}: {chain['length']} flops, {state}, {detail}"
+        parts = ""
+        if chain["segments"]:
+            parts = (f" ({chain['flops']} at the top, {' '.join(chain['segments'])},"
+                     f" {chain['latches']} latches)")
+        line = f"chain {chain['index']} on {chain['clock']}: {chain['length']} flops{parts}, {state}, {detail}"
         print(f"sim-scan: {level}: {line}")
         rows.append(line)
     with open(f"{out}/result.txt", "w") as handle:
@@ -245,6 +321,7 @@ def main():
     parser.add_argument("levels", nargs="+")
     parser.add_argument("--out", help="output folder, build/LEVEL/scan_sim by default")
     parser.add_argument("--netlist", help="simulate this netlist in place of the one written from the database")
+    parser.add_argument("--block-netlist", help="simulate this netlist for the hardened blocks that chains enter")
     parser.add_argument("--export-only", action="store_true", help="write the netlist and trace the chains only")
     args = parser.parse_args()
     started = time.time()
@@ -260,10 +337,11 @@ def main():
             for path in (f"build/{level}/3_place.odb", f"{cells}/primitives.v", f"{cells}/sky130_fd_sc_hd.v"):
                 if not os.path.isfile(path):
                     raise Failure(f"{path} is missing")
-            if args.netlist and not os.path.isfile(args.netlist):
-                raise Failure(f"{args.netlist} is missing")
+            for path in (args.netlist, args.block_netlist):
+                if path and not os.path.isfile(path):
+                    raise Failure(f"{path} is missing")
             os.makedirs(out, exist_ok=True)
-            simulate(level, out, args.netlist, cells, args.export_only)
+            simulate(level, out, args.netlist, args.block_netlist, cells, args.export_only)
         except (Failure, OSError) as error:
             print(f"sim-scan: FAIL {error}")
             failed.append(level)

@@ -15,13 +15,23 @@ set block [ord::get_db_block]
 write_verilog $out/$level.v
 puts "sim-scan: wrote $out/$level.v"
 
-# Write empty modules for the macros, which no chain of this level enters
+# Blocks whose chains the level's chains may enter
+set blocks {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master findMTerm "scan_in\[0\]"] ne "NULL"} { dict set blocks [$inst getName] [$master getName] }
+}
+
+# Write empty modules for the macros that no chain enters. The others are simulated from their own
+# netlists.
 set stubs [open $out/stubs.v w]
 puts $stubs "// Empty macro modules for the scan shift simulation, written by scripts/sim_scan.tcl\n"
 set used {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] && [$master getName] ni $used} { lappend used [$master getName] }
+    if {[$master isBlock] && [$master getName] ni $used && [$master getName] ni [dict values $blocks]} {
+        lappend used [$master getName]
+    }
 }
 foreach name [lsort $used] {
     set master [[ord::get_db] findMaster $name]
@@ -47,10 +57,11 @@ foreach name [lsort $used] {
 close $stubs
 
 # Scan endpoints reached from a net through buffers, inverters and lockup latches:
-# {kind object inverted latches}, kind flop (at its SCD) or port
+# {kind object inverted latches}, kind flop (at its SCD), block ({inst index}, at a block's
+# scan_in[index]) or port
 proc scan_loads {net} {
     set found {}
-    set queue [list [list $net 0 0]]
+    set queue [list [list $net 0 {}]]
     set seen {}
     while {[llength $queue]} {
         set queue [lassign $queue entry]
@@ -67,9 +78,11 @@ proc scan_loads {net} {
             set pin [[$iterm getMTerm] getName]
             if {[string match *__sdf* $master] && $pin eq "SCD"} {
                 lappend found [list flop $inst $inverted $latches]
+            } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> index]} {
+                lappend found [list block [list $inst $index] $inverted $latches]
             } elseif {$master in $::lockup_latches && $pin eq "D"} {
                 # A lockup latch passes the bit within the same cycle, so it adds no delay
-                lappend queue [list [[$inst findITerm Q] getNet] $inverted [expr {$latches + 1}]]
+                lappend queue [list [[$inst findITerm Q] getNet] $inverted [concat $latches [list $inst]]]
             } elseif {[regexp {__(clk)?(buf|inv|dly)} $master]} {
                 set flip [regexp {inv} $master]
                 foreach output [$inst getITerms] {
@@ -92,23 +105,45 @@ set report [open $out/chains.txt w]
 set problems 0
 set on_chain 0
 array set chain_of {}
+set used_segments {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set flops {}
     set clocks {}
     set inverted 0
     set latches 0
+    set segments {}
+    set from "scan_in\[$chain\]"
     set ending ""
     while {$ending eq ""} {
         set loads [scan_loads $net]
         if {[llength $loads] != 1} {
-            set from [expr {[llength $flops] ? [[lindex $flops end] getName] : "scan_in\[$chain\]"}]
             set ending "[llength $loads] scan loads after $from"
             break
         }
-        lassign [lindex $loads 0] kind object flip added
+        lassign [lindex $loads 0] kind object flip passed
         set inverted [expr {$inverted ^ $flip}]
-        incr latches $added
+        incr latches [llength $passed]
+        foreach latch $passed {
+            set clock [clock_source [$latch findITerm GATE_N]]
+            if {$clock ni $clocks} { lappend clocks $clock }
+        }
+        if {$kind eq "block"} {
+            lassign $object inst index
+            set segment "[$inst getName]/$index"
+            if {$segment in $used_segments} {
+                set ending "$segment is already on a chain"
+                break
+            }
+            lappend used_segments $segment
+            lappend segments $segment
+            set clock [clock_source [$inst findITerm clk]]
+            if {$clock ni $clocks} { lappend clocks $clock }
+            set from $segment
+            set net [[$inst findITerm "scan_out\[$index\]"] getNet]
+            if {$net eq "NULL"} { set ending "nothing on the scan_out\[$index\] pin of [$inst getName]" }
+            continue
+        }
         if {$kind eq "port"} {
             set name [$object getName]
             set ending [expr {$name eq "scan_out\[$chain\]" ? "ok" : "ends at $name"}]
@@ -128,15 +163,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
         set clock [clock_source $clock_pin]
         if {$clock ni $clocks} { lappend clocks $clock }
+        set from [$object getName]
         set net [[$object findITerm Q] getNet]
     }
     if {[llength $clocks] != 1} { set ending "clocks {$clocks} on one chain" }
     if {$ending ne "ok"} { incr problems }
     set first [expr {[llength $flops] ? [[lindex $flops 0] getName] : "-"}]
     set last [expr {[llength $flops] ? [[lindex $flops end] getName] : "-"}]
-    puts $report "chain $chain clock [join $clocks ,] length [llength $flops] inverted $inverted latches $latches trace {$ending} first {$first} last {$last}"
-    puts "sim-scan: chain $chain on [join $clocks ,], [llength $flops] flops, inverted $inverted, trace $ending"
+    puts $report "chain $chain clock [join $clocks ,] length [llength $flops] inverted $inverted latches $latches\
+        segments {$segments} trace {$ending} first {$first} last {$last}"
+    puts "sim-scan: chain $chain on [join $clocks ,], [llength $flops] flops, [llength $segments] segments,\
+        $latches latches, inverted $inverted, trace $ending"
 }
+dict for {name master} $blocks { puts $report "block $name $master" }
 
 # Every scan flop must sit on a chain
 set scan_flops 0

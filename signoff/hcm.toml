@@ -116,13 +116,18 @@ name = ["u_bitmap_*.u_macro/addr0*", "u_bitmap_*.u_macro/addr1*", "u_bitmap_*.u_
         "u_charge_*.u_macro/addr0*", "u_charge_*.u_macro/addr1*", "u_charge_*.u_macro/wmask0*"]
 reason = "the SRAMs' address and mask pins are characterised to 0.04 ns of input slew, which no cell drives at the slow corner; the constraints hold them to the design's 0.75 ns"
 
-# Scan flops, their enable and the chain ports are added by the flow. The partitions' own chains
-# stay tied off at the top, so no chain crosses a level and no lockup latch is needed.
+# Scan flops, their enable and the chain ports are added by the flow. The seven clk chains also
+# run through the partitions' own chains, each entered through a lockup latch.
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_en", "scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for its scan twin and stitches seven chains on clk and one on pclk after global placement"
+reason = "the flow swaps every flop for its scan twin and stitches seven chains on clk, through the partitions' chains, and one on pclk after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sky130_fd_sc_hd__dlxtn_1) in front of the partitions' scan inputs, open while clk is low, so that the partitions' later clock can't take a shifted bit a cycle early"
 
 # Resets: asserted asynchronously, released through the two-flop reset synchronizers
 [[crossing]]

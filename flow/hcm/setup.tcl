@@ -41,9 +41,11 @@ set clock_rc_layers {met4 met5}
 set place_density 0.60
 set unbuffered_inputs {scan_mode}
 
-# Scan: chains never mix the clocks, and pclk has few flops
+# Scan: chains never mix the clocks, and pclk has few flops. The partitions' chains join the clk
+# chains, with their lengths traced in the placed partition.
 set scan_chains {clk 7 pclk 1}
 set synchronizer_first_stages {*stage_1*}
+set scan_partition_database build/hcm_partition/3_place.odb
 
 # Outline: a 2430 by 2600 um rectangle with its northeast corner notched by 35% of the width
 # and 40% of the height for the hit-finder block. The width follows the partition's (703.8 um at

@@ -20,8 +20,12 @@ foreach port $unbuffered_inputs {
 # Timing-driven global placement
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
-# Stitch the chains by where the flops landed
-stitch_scan_chains $scan_chains $synchronizer_first_stages
+# Stitch the chains by where the flops landed. At the top, the partitions' chains join the clk chains.
+set segments {}
+if {[info exists scan_partition_database]} {
+    set segments [block_segments $partition_macros $scan_partition_database clk]
+}
+stitch_scan_chains $scan_chains $synchronizer_first_stages $segments
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then legalize

@@ -1,0 +1,28 @@
+# Bad floorplan: a partition chain entered without its lockup latch
+
+# Removes the lockup latch in front of u_partition_2's scan_in[1], so that the chain runs from a
+# top flop straight into the partition, and gives the tie net back the name of scan_out[0], which
+# it carried before stitching. Writes the result for the floorplan check, which must fail on both.
+source flow/lib/load.tcl
+read_libraries {slow}
+read_db build/hcm/3_place.odb
+set block [ord::get_db_block]
+
+set latch [$block findInst scan_lockup_u_partition_2_chain_1]
+if {$latch eq "NULL"} { error "case: no latch scan_lockup_u_partition_2_chain_1" }
+set before [[$latch findITerm D] getNet]
+set after [[$latch findITerm Q] getNet]
+set loads [lmap iterm [$after getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+odb::dbInst_destroy $latch
+foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $before
+}
+odb::dbNet_destroy $after
+puts "case: removed scan_lockup_u_partition_2_chain_1, [llength $loads] loads moved to [$before getName]"
+
+set tie [$block findNet tie_low]
+if {$tie eq "NULL"} { error "case: no net tie_low" }
+$tie rename "scan_out\[0\]"
+puts "case: renamed tie_low to scan_out\[0\]"
+write_db build/hcm/floorplan_bad_lockup.odb

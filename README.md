@@ -57,7 +57,7 @@ It runs the model's self-test, regenerates the test cases and compares them
 with the committed ones, runs the testbench, coverage and the mutants through
 `signoff run --only lock,design,bench`, `--only coverage` and `--only mutants`, synthesizes and
 places both levels, holds them to the floorplan and scan targets with
-`scripts/check_floorplan.tcl` (and shows that check failing on two bad cases),
+`scripts/check_floorplan.tcl` (and shows that check failing on three bad cases),
 runs `signoff run --early` on the placed partition and on the top's
 synthesized netlist, and runs the project's two simulations: a four-state
 Icarus run in which no control output may be unknown after both resets
