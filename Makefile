@@ -102,7 +102,7 @@ $(PARTITION)/stamps/route: $(PARTITION)/5_1_grt.odb flow/lib/route.tcl $(BACKEND
 $(PARTITION)/5_route.odb: $(PARTITION)/stamps/route
 	$(call run,route-partition,$(PARTITION)/route.log,env LEVEL=hcm_partition openroad -no_init -exit flow/lib/route.tcl)
 
-$(PARTITION)/stamps/eco: $(PARTITION)/5_route.odb flow/lib/eco.tcl flow/hcm_partition/eco.tcl $(BACKEND) FORCE
+$(PARTITION)/stamps/eco: $(PARTITION)/5_route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/hcm_partition/eco.tcl $(BACKEND) FORCE
 	$(stamp)
 
 $(PARTITION)/5_eco.odb: $(PARTITION)/stamps/eco
@@ -234,7 +234,7 @@ $(TOP)/stamps/route: $(TOP)/5_1_grt.odb flow/hcm/route.tcl flow/lib/route_report
 $(TOP)/5_route.odb: $(TOP)/stamps/route
 	$(call run,route-top,$(TOP)/route.log,$(TOP_RUN) flow/hcm/route.tcl)
 
-$(TOP)/stamps/eco: $(TOP)/5_route.odb flow/lib/eco.tcl flow/hcm/eco.tcl $(TOP_BACKEND) FORCE
+$(TOP)/stamps/eco: $(TOP)/5_route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/hcm/eco.tcl $(TOP_BACKEND) FORCE
 	$(stamp)
 
 $(TOP)/5_eco.odb: $(TOP)/stamps/eco

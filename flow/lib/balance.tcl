@@ -3,6 +3,8 @@
 # The group of a clock sink: the clock gate above it, or "free" for a register on the ungated tree
 proc clock_group_of {inst} {
     set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} { set iterm [$inst findITerm GATE_N] }
+    if {$iterm eq "NULL"} { return free }
     for {set depth 0} {$depth < 32} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL" || [llength [$net getBTerms]]} { return free }

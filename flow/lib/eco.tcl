@@ -13,13 +13,13 @@ set_placement_padding -global -left 1 -right 1
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 set block [ord::get_db_block]
 
-# Extract both corners and time the routed layout as the final stage does
-proc read_extraction {tag} {
-    foreach {name liberty_corner extraction} $::kit_corners {
-        if {$name ni $::session_corners} continue
-        extract_parasitics -ext_model_file $::kit_rules_dir/rules.openrcx.sky130A.$extraction.calibre
-        write_spef $::build/eco_${tag}_$name.spef
-    }
+# Extract a database in a session of its own, and read its parasitics
+proc extract_database {database tag} {
+    exec env LEVEL=$::level THREADS=$::env(THREADS) EXTRACT_DB=$database EXTRACT_OUT=$::build/eco_$tag \
+        openroad -no_init -exit flow/lib/extract.tcl >& $::build/eco_$tag.log
+}
+
+proc read_parasitics {tag} {
     foreach corner $::session_corners { read_spef -corner $corner $::build/eco_${tag}_$corner.spef }
 }
 
@@ -38,9 +38,10 @@ proc cell_masters {} {
 
 set_session_corner slow
 set ::clock_tree_built 1
-read_extraction before
+extract_database $build/5_route.odb before
+read_parasitics before
 read_constraints func
-read_extraction before
+read_parasitics before
 lassign [worst_slacks] setup hold
 puts [format "eco: routed layout, worst setup %.3f ns at slow, worst hold %.3f ns at fast" $setup $hold]
 report_setup eco_before $build/5_eco.before_setup.rpt
@@ -97,7 +98,9 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin) && $round < $eco
     filler_placement $fill_cells
     global_connect
 
-    read_extraction round_$round
+    write_db $build/5_eco_round.odb
+    extract_database $build/5_eco_round.odb round_$round
+    read_parasitics round_$round
     lassign [worst_slacks] setup hold
     puts [format "eco: after round %d, worst setup %.3f ns at slow, worst hold %.3f ns at fast" $round $setup $hold]
 }
