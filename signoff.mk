@@ -199,7 +199,7 @@ signoff: final-partition views-final-partition final-top
 	@status=0; \
 	for target in signoff-partition signoff-top own-checks sim-scan sim-scan-bad sim-reset sim-reset-bad; do \
 		echo "signoff: $$target"; \
-		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAILED"; status=1; }; \
+		$(MAKE) --no-print-directory -k $$target || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: one or more parts failed"; exit 1; fi; \
 	echo "signoff: every part passed"

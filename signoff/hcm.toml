@@ -119,10 +119,24 @@ reason = "the SRAMs' address and mask pins are characterised to 0.04 ns of input
 # Scan flops, their enable and the chain ports are added by the flow. The seven clk chains also
 # run through the partitions' own chains, each entered through a lockup latch.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_partition_*/scan_in*" = 0 }
 ports = ["scan_en", "scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches seven chains on clk, through the partitions' chains, and one on pclk after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[9]", "apb_wdata[10]", "apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]",
+         "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]",
+         "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]",
+         "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]",
+         "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "no register of the register map is wider than 9 bits, so write data bits 31 to 9 are read by nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["hit_data[0]", "hit_data[1]"]
+reason = "every lower bound of the charge code table is a multiple of 4, so the charge's two low bits decide no code"
 
 [[allow]]
 what = "latch"
@@ -149,9 +163,11 @@ scheme = "synchroniser"
 from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge", "u_reset_sync_core.stage_2"]
 reason = "request to clk, acknowledge and the core's reset state to pclk, each through its own hcm_sync"
 
+# The holding registers u_apb_bridge.hold_write, hold_addr and hold_wdata go by their output nets
+# in the final netlist
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_bridge.hold_write", "u_apb_bridge.hold_addr", "u_apb_bridge.hold_wdata"]
+from = ["register_write", "register_addr", "register_wdata"]
 reason = "held from the start of the access until the request has passed u_request_sync"
 
 [[crossing]]

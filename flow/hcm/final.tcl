@@ -19,6 +19,13 @@ set views {}
 foreach corner {slow fast} { dict set views $corner [lsearch -inline [level_liberty $corner {}] *hcm_partition_$corner.lib] }
 set insertion [partition_insertion $views clk]
 
+# Tie the H-tree's buffers to the supplies too. global_connect passes over cells marked dont_touch,
+# and the tree's buffers were marked when they were placed.
+set held [lmap inst [[ord::get_db_block] getInsts] { expr {[$inst isDoNotTouch] ? $inst : [continue]} }]
+foreach inst $held { $inst setDoNotTouch 0 }
+global_connect
+foreach inst $held { $inst setDoNotTouch 1 }
+
 # Write the database, DEF and netlist before extraction, which drops the router's patches
 write_db $build/6_final.odb
 write_def $build/6_final.def
