@@ -158,8 +158,8 @@ partition's own insertion delay from its timing view, and not to the taps.
 tree.
 
 Clock gates (``sky130_fd_sc_hd__sdlclkp``) gate the partitions' window, shift
-and row registers, the slice register and the merger's table. Their insertion
-delay is part of each tree's balance.
+and row registers, the slice register, and the merger's table entries and
+cluster sums. Their insertion delay is part of each tree's balance.
 
 .. list-table::
    :header-rows: 1

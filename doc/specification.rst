@@ -645,6 +645,14 @@ ends by phase: if the acknowledge reached the ``pclk`` side first, it
 completes normally with the data from before the reset, and otherwise with
 ``apb_slverr``.
 
+Flops with a reset are clocked by ``clk`` or ``pclk`` directly and never
+through a clock gate. A simulation then resets each of them at the first clock
+edge of a reset, even when the synchronizer's output starts low at power-up
+and never falls. Flops without a reset and the macros are written before any
+output depends on them, so after a core reset and the clear the block behaves
+the same from any power-up state. The RTL assertions are checked only while
+both ``rst_n`` and the synchronized core reset are high.
+
 An APB reset alone clears the request and control flops of the ``pclk`` side
 of the bridge and drops its request.
 A write that had already reached the core may still take effect, so that
@@ -659,7 +667,8 @@ every clock gate. Chains never mix ``clk`` and ``pclk``. Chains 0 to 6 run on
 while ``clk`` is low, so a chain shifts one bit per cycle through every flop
 and its length is its number of flops. Clock gates
 (``sky130_fd_sc_hd__sdlclkp``) gate the partitions' window, shift and row
-registers, the slice register and the merger's table.
+registers, the slice register, and the merger's table entries and cluster
+sums.
 
 Pipeline, cycle by cycle
 ------------------------

@@ -30,6 +30,7 @@ module hcm (
     // Reset synchronizers. The assertions also sample the core reset on the clock.
     // verilator lint_off SYNCASYNCNET
     wire core_rst_n;
+    wire check_rst_n;
     // verilator lint_on SYNCASYNCNET
     wire apb_rst_n;
 
@@ -39,6 +40,11 @@ module hcm (
         .scan_mode (scan_mode),
         .rst_out_n (core_rst_n)
     );
+
+    // Hold the assertions off while the pin is low as well. Until its first
+    // clock edge the synchronizer still holds its power-up value, and the
+    // flops behind it have not been reset yet.
+    assign check_rst_n = rst_n & core_rst_n;
 
     hcm_reset_sync u_reset_sync_apb (
         .clk       (pclk),
@@ -196,6 +202,7 @@ module hcm (
     hcm_ring u_ring (
         .clk            (clk),
         .rst_n          (core_rst_n),
+        .check_rst_n    (check_rst_n),
         .resync         (resync),
         .hold           (ring_hold),
         .word_valid     (word_valid),
@@ -225,6 +232,7 @@ module hcm (
     hcm_clear u_clear (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .check_rst_n   (check_rst_n),
         .scan_read     (scan_read),
         .scan_address  (scan_read_address),
         .busy          (clear_busy),
@@ -245,6 +253,7 @@ module hcm (
     hcm_scan u_scan (
         .clk                 (clk),
         .rst_n               (core_rst_n),
+        .check_rst_n         (check_rst_n),
         .scan_mode           (scan_mode),
         .tolerance           (tolerance),
         .scan_request        (scan_request),
@@ -490,6 +499,7 @@ module hcm (
     hcm_latency_check u_latency_check (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .check_rst_n     (check_rst_n),
         .marker_accepted (hit_valid & hit_ready & (hit_data[39:38] == 2'd3)),
         .scan_idle       (scan_idle),
         .ring_empty      (ring_empty),

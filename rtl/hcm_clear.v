@@ -3,6 +3,7 @@
 module hcm_clear (
     input  wire       clk,
     input  wire       rst_n,
+    input  wire       check_rst_n,
     input  wire       scan_read,
     input  wire [7:0] scan_address,
     output wire       busy,
@@ -47,7 +48,7 @@ module hcm_clear (
 
     // No slice can be scanned before the first clear is done
     always @(posedge clk) begin
-        if (rst_n)
+        if (check_rst_n)
             assert (!(initial_clear && scan_read));
     end
 

@@ -3,6 +3,7 @@
 module hcm_latency_check (
     input  wire       clk,
     input  wire       rst_n,
+    input  wire       check_rst_n,
     input  wire       marker_accepted,
     input  wire       scan_idle,
     input  wire       ring_empty,
@@ -56,9 +57,9 @@ module hcm_latency_check (
         end
     end
 
-    // Check only out of reset, so that unknown values at power-up stay quiet
+    // Check only once the reset has acted
     always @(posedge clk) begin
-        if (rst_n && armed)
+        if (check_rst_n && armed)
             assert (elapsed < BOUND || (closed && window_valid));
     end
 

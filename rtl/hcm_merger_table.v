@@ -176,21 +176,15 @@ module hcm_merger_table (
         close_count = close_rank + {3'd0, close_target};
     end
 
-    // Update the state on its own gated clock
-    wire gated_clk;
-
-    hcm_clock_gate u_clock_gate (
-        .clk         (clk),
-        .enable      (update),
-        .test_enable (scan_mode),
-        .gated_clk   (gated_clk)
-    );
-
-    always @(posedge gated_clk or negedge rst_n) begin
+    // Update the state on the free-running clock. Behind a clock gate these
+    // flops would keep their power-up value in simulation when the
+    // synchronized reset starts low and never falls, because the gate stays
+    // closed during reset.
+    always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             open <= {ENTRIES{1'b0}};
             age  <= {PAIRS{1'b0}};
-        end else begin
+        end else if (update) begin
             open <= next_open;
             age  <= next_age;
         end

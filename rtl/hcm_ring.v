@@ -3,6 +3,7 @@
 module hcm_ring (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        check_rst_n,
     input  wire        resync,
     output wire        hold,
 
@@ -224,7 +225,7 @@ module hcm_ring (
 
     // Check the handshakes with the clear engine and the merger
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (check_rst_n) begin
             assert (!slice_cleared || cleared_pointer != scan_pointer);
             assert (!slice_done || slice_valid);
         end

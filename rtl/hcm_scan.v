@@ -3,6 +3,7 @@
 module hcm_scan (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         check_rst_n,
     input  wire         scan_mode,
     input  wire         tolerance,
 
@@ -143,7 +144,7 @@ module hcm_scan (
 
     // Check the window handshake
     always @(posedge clk) begin
-        if (rst_n)
+        if (check_rst_n)
             assert (!launch_valid || all_ready);
     end
 
