@@ -40,6 +40,7 @@ set clock_rc_layers {met4 met5}
 # Placement
 set place_density 0.60
 set unbuffered_inputs {scan_mode}
+set tie_separation 5.0
 
 # Scan: chains never mix the clocks, and pclk has few flops. The partitions' chains join the clk
 # chains, with their lengths traced in the placed partition.

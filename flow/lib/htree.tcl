@@ -139,10 +139,21 @@ proc pin_distance {from to} {
     return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
 }
 
+# Places a buffer on the row with the row's own orientation. place_inst -origin put a buffer
+# mirrored into an unmirrored row once, with its supply pins on the opposite rails, so the
+# location is set directly and checked.
 proc place_buffer {name master row x} {
     lassign $row x0 y0 x1 y1 orientation
-    place_inst -name $name -cell $master -origin [list $x $y0] -orientation $orientation -status FIRM
-    return [[ord::get_db_block] findInst $name]
+    place_inst -name $name -cell $master -location [list $x $y0] -status PLACED
+    set inst [[ord::get_db_block] findInst $name]
+    $inst setOrient $orientation
+    $inst setLocation [expr {round($x * 1000)}] [expr {round($y0 * 1000)}]
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    if {[$box yMin] != round($y0 * 1000) || [$inst getOrient] ne $orientation} {
+        error "htree: $name is not on its row at $y0 with orientation $orientation"
+    }
+    return $inst
 }
 
 proc connect_new_net {name driver loads} {

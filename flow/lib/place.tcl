@@ -26,6 +26,13 @@ if {[info exists scan_partition_database]} {
     set segments [block_segments $partition_macros $scan_partition_database clk]
 }
 stitch_scan_chains $scan_chains $synchronizer_first_stages $segments
+
+# Give the loads of a constant tie cells of their own nearby. At the top, one tie-low net spanned
+# the die and reached 57.8 ns of slew at the SRAMs' write enables.
+if {[info exists tie_separation]} {
+    repair_tie_fanout -separation $tie_separation $kit_tie_cell/LO
+    repair_tie_fanout -separation $tie_separation $kit_tie_cell/HI
+}
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then legalize
