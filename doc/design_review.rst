@@ -11,8 +11,8 @@ the second review, made on the revised plan, that held.
 
 Tests are runs of the top-level testbench (``tb/hcm_tb.sv``), which the
 sign-off's bench check and CI run, named by their ``test=`` argument. The
-floorplan check is ``scripts/check_floorplan``. Runs marked planned come with
-the full routed run. The table maps each case to its coverage and records no
+floorplan check is ``scripts/check_floorplan``. Runs named S come from the
+full routed run, in the table of runs. The table maps each case to its coverage and records no
 results.
 
 .. list-table::
@@ -97,8 +97,8 @@ results.
      - serious
      - The top's tree is balanced to the tap arrival plus the partition's own
        insertion delay.
-     - cross-level skew script and flat hold timing at the fast corner
-       (planned)
+     - cross-level skew script (``make clock-levels``) and flat hold timing
+       at the fast corner (``make flat-timing``), run S2
    * - R10
      - The row of wire 0 reaches the neighbour one cycle after the neighbour
        has encoded its first group.

@@ -122,7 +122,57 @@ corner, see the budgets document).
      - not run
      - 296,873
      - R1_back_end_start.rst
+   * - R2
+     - 5a42b07
+     - hcm_partition
+     - routed, ECO, GDS
+     - +0.063
+     - 0
+     - +0.037
+     - 0
+     - 0 markers, 0 antenna nets
+     - 204,136
+     - R2_partition_grown.rst
+   * - R3
+     - 5a42b07
+     - hcm
+     - routed, GDS
+     - -1.370
+     - -125.6
+     - -0.041
+     - 0
+     - 0 markers, 50 antenna nets
+     - 305,169
+     - R3_top_routed.rst
+   * - S1
+     - 5a42b07
+     - hcm_partition
+     - full sign-off
+     - +0.065
+     - 0
+     - +0.033
+     - 
+     - DRC and LVS pass
+     - 204,136
+     - S1_first_signoff.rst
+   * - S1
+     - 5a42b07
+     - hcm
+     - full sign-off
+     - -1.374
+     - -120.6
+     - -0.042
+     - 
+     - DRC and LVS fail at one H-tree buffer
+     - 305,169
+     - S1_first_signoff.rst
 
 The layout pictures are ``hcm_place.png`` and ``hcm_partition_place.png``
-(cell density after detailed placement), and the worst setup paths after
-placement are in ``hcm_place_setup.txt`` and ``hcm_partition_place_setup.txt``.
+(cell density after detailed placement) and ``hcm_final.png`` and
+``hcm_partition_final.png`` (after routing; the top's counts its fill cells).
+The worst setup paths after placement are in ``hcm_place_setup.txt`` and
+``hcm_partition_place_setup.txt``, and the sign-off's worst setup and hold
+paths of run S1 in ``hcm_worst_setup.txt``, ``hcm_worst_hold.txt``,
+``hcm_partition_worst_setup.txt`` and ``hcm_partition_worst_hold.txt``.
+runs/signoff.csv holds the figures that the last full sign-off of each level
+recorded.

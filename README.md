@@ -9,38 +9,56 @@ cluster with charge-weighted centroids. It is a hierarchical sky130hd block at
 80 MHz: the top `hcm` with seven SRAM macros, and the hardened partition
 `hcm_partition`, placed four times.
 
-![Top level after placement](runs/hcm_place.png)
+![Top level after routing](runs/hcm_final.png)
 
-The top after placement: the four partitions in the west column, the hub strip
-east of them, the three bitmap macros in a column and the four charge macros
-below them and under the notch (run P2 in runs/README.rst).
+The top after routing, as a map of cell density with the fill cells counted:
+the four partitions in the west column, the hub strip east of them, the three
+bitmap macros in a column and the four charge macros below them and under the
+notch (run R3 in runs/README.rst). The routed partition is in
+runs/hcm_partition_final.png.
 
 ## Status
 
-The RTL, the testbench and both levels through placement are done. The first
-clock trees are built and the partition routes globally; detailed routing,
-GDS and the full sign-off are not done yet, so the block is not signed off. Each figure below names its run (runs/README.rst) and the
-commit it was made from.
+Both levels are routed to GDS by `make`, and the full sign-off has run on
+both, in both modes and at the three corners with extracted parasitics (runs
+S1 and S2), so this is a first complete pass. Neither level is signed off:
+every miss is listed in signoff/pending with its figure, and
+runs/S1_first_signoff.rst gives the cause and the fix of each. The outline is
+2,430 by 2,600 um, which holds the partition at 51% utilization. Each figure
+below names its run (runs/README.rst) and the commit it was made from.
+Figures that rest on the SRAMs' timing are estimates, because the macros have
+typical-only views.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | 12.5 ns, slack >= 0 | placed, ideal clocks: partition +0.330 ns, top +0.326 ns | P1, P2 at e02f046 | placement only; routed timing open |
-| hold at ff_n40C_1v95, 50 ps uncertainty | slack >= 0 | not run | | open |
-| APB clock, scan shift | 25 MHz, 20 MHz | constrained; not timed after placement | | open |
-| port delays (hits, points, APB) | 5.0, 6.25, 16 ns | in the SDC; early sign-off PARTIAL (no failure) | E1 at e02f046 | checked before routing |
-| throughput, `bench_cycles_per_slice` | at most 8 | 8.000 (sweep across the sector 8.323, no goal) | B1 at e02f046 | met |
+| core clock at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | 12.5 ns, slack >= 0 | extracted: partition +0.065 ns; top -1.374 ns, 367 endpoints in the merger's table search | S1 at 5a42b07, S2 at 476aa42 | partition met; top open |
+| hold at ff_n40C_1v95 and tt_025C_1v80, 50 ps uncertainty | slack >= 0 | partition +0.033 ns; top -0.042 ns (6 endpoints in the merger) | S1, S2 | partition met; top open |
+| APB clock, scan shift | 25 MHz, 20 MHz | timed in both modes at every corner; partition passes both; the top's misses are the same in both modes | S1, S2 | with the top's timing |
+| port delays (hits, points, APB) | 5.0, 6.25, 16 ns | every item of `constrained` passes at both levels | S1, S2 | met |
+| throughput, `bench_cycles_per_slice` | at most 8 | 8.000 (sweep across the sector 8.323, no goal) | S2 at 476aa42 | met |
 | slice close to window load | at most 13 cycles | 12 (RTL assertion, every bench run) | B1 at e02f046 | met |
-| partition cells (WIRES_PER_CYCLE 8) | about 18,000 planned | 19,616 after synthesis (14,428 at 4) | S1 at e02f046 | recorded |
-| top cells | about 17,000 planned | 25,231 after synthesis | S1 at e02f046 | recorded, over plan |
-| partition utilization | 50% | 49.1% at floorplan, 52.8% placed, 57.0% at global route | P1 at e02f046, R1 at fb91da5 | open: the partition must grow |
-| channels between partitions | at most 40 um | 40.0 um | P2 at e02f046 | met |
-| insertion delay, tap spread, skew across levels | 6.0 ns, 0.15 ns, 0.7 ns | after the first trees, estimates: 4.61 ns, 0.001 ns, 0.286 ns at slow (the flat estimate reads the top 0.367 ns late, see R1) | R1 at fb91da5 | open until routed and flat-checked |
-| hold buffers | under 8% of cell area | before routing: partition 0.81%, top 0.54% | R1 at fb91da5 | open until routed |
-| static IR drop | 3% per rail (2.0% top, 1.0% partition) | not run | | open |
-| RTL coverage | 90% of lines and of branches | lines 100%, branches 99.2% | B1 at f0a3b60 | met |
-| scan chains | 4 per partition, 8 at the top, no mixed clocks | partition 4 x 889 flops; top 7 on clk (651 to 655), 1 on pclk (63); every chain shifts its pattern out unchanged | C2 at 791af6c | met at placement; chains between levels open |
+| partition cells (WIRES_PER_CYCLE 8) | about 18,000 planned | 19,616 after synthesis | S1 at 5a42b07 | recorded |
+| top cells | about 17,000 planned | 25,220 after synthesis (25,171 after commit 9707902) | S2 at 476aa42, G1 | recorded, over plan |
+| partition utilization | 50% | 51.2% on the routed partition (45.6% placed) | R2 at 5a42b07, own check in S2 | met |
+| channels between partitions | at most 40 um | 40.0 um | own check in S2 | met |
+| tap arrivals | within 0.15 ns | 0.013 ns at slow, 0.004 ns at fast (flat, extracted) | own check in S2 | met |
+| insertion delay | at most 6.0 ns | 5.249 ns at slow (flat, extracted) | own check in S2 | met |
+| skew across both levels | at most 0.7 ns | 0.661 ns at slow, 0.216 ns at fast (flat, extracted) | own check in S2 | met |
+| clock-pin slew at typical | 150 ps (sign-off) | partition 144 ps; top 174 ps on 18 merger registers | S1, S2 | top open |
+| hold buffers | under 8% of cell area | partition 0.70%, top 0.18% | own check in S2 | met |
+| static IR drop | 3% per rail (2.0% top, 1.0% partition) | partition 0.007%; top not computed (split supply at one H-tree buffer) | S1, S2 | top open |
+| RTL coverage | 90% of lines and of branches | partition runs 100% and 100%; top passes | S1, S2 | met |
+| scan chains | 4 per partition, 8 at the top, no mixed clocks, lockup latches between levels | partition 4 x 889 flops; top 7 on clk (2,685 each, through the partitions' chains behind 16 lockup latches) and 1 on pclk (63); every chain shifts its pattern out unchanged | R3 at 5a42b07 | met |
 | no unknown control output after reset (four-state) | none | none over 345 clk cycles | C2 at 791af6c | met on RTL |
-| mutants | 26 of 30, 14 of 20 caught | 27 of 30 and 19 of 20; 4 survivors, each argued in runs/B1_bench.rst | B1 at f0a3b60 | met |
+| mutants | 26 of 30, 14 of 20 caught | top passes; partition 25 of 30 | S1, S2 | partition open |
+| any power-up state (gate-level simulation) | every run passes from random starts | top 20 of 20; partition 0 of 20, 10 of 10 on its synthesized netlist after commit 9707902 | S1, G1 | partition open until its next run |
+
+After these runs the RTL changed once (commit 9707902, the merger table's
+clocking and the assertions' reset, run G1), and the flow gained fixes for
+the H-tree buffer's orientation and the top's tie nets (commit 931d151).
+Neither has been through the top's back end yet, so the routed top predates
+them. The RTL is not frozen yet: the merger's table search must get a
+register stage first (see runs/R3_top_routed.rst).
 
 ## Using it
 
@@ -65,6 +83,21 @@ Icarus run in which no control output may be unknown after both resets
 netlists (`scripts/sim_scan.py`). Each of the project's checks is also run
 once on a bad input and must fail. `make` alone builds both levels through placement, with
 `THREADS` (default 8) pinning the thread count of every tool.
+
+The sign-off is
+
+    make signoff
+
+It builds the partition to GDS and its routed views, and the top to GDS (its
+clock tree and routing read the globally routed partition's views, so they
+run while the partition is routed in detail), then runs `signoff run` in full
+on `hcm_partition` and then on `hcm` with `--record`, the project's own
+checks (`make own-checks`: flat timing of both levels from their final
+netlists and extraction in both modes, tap arrivals, insertion delay and skew
+across the levels, clock-path slew, hold-buffer share, partition utilization
+and channels, each also run on a bad input), and both simulations. Items that
+are not met yet stand in signoff/pending with their figures. On 8 threads the
+partition takes about two hours to route and the top about one.
 
 ## Layout of the repository
 
