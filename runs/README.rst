@@ -166,6 +166,28 @@ corner, see the budgets document).
      - DRC and LVS fail at one H-tree buffer
      - 305,169
      - S1_first_signoff.rst
+   * - S2
+     - 476aa42
+     - hcm
+     - full sign-off after the first fixes
+     - -1.374
+     - -120.6
+     - -0.042
+     - 
+     - one short, DRC and LVS fail at one H-tree buffer
+     - 305,169
+     - S1_first_signoff.rst
+   * - G1
+     - 9707902
+     - hcm, hcm_partition
+     - gate-level simulation from random starts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - G1_power_up_state.rst
 
 The layout pictures are ``hcm_place.png`` and ``hcm_partition_place.png``
 (cell density after detailed placement) and ``hcm_final.png`` and
