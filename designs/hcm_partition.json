@@ -61,7 +61,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=reset_min",
-      "+test=apb"
+      "+test=apb",
+      "+test=partition"
     ]
   },
   "spec": "doc/specification.rst",

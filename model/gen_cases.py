@@ -42,6 +42,28 @@ core cycles, so every closed slice has been scanned and merged and every word
 has left the scatter. Open slices may stay open across a write, because they
 are scanned after it. Every case starts with writes of CONTROL (with resync)
 and the three offsets, and ends with every slice closed.
+
+The partition run feeds one hcm_partition directly, and its cases have two
+files each:
+
+NAME.windows.hex
+    One slice per line, 1024 bits (256 hex digits), as partition 0 to 3 would
+    see it:
+
+    [1023]     1 on every line
+    [982]      reset the partition first (always on the first line)
+    [981:974]  cycles that run_ready is held low after the window is taken
+    [973:966]  idle cycles before the window is offered
+    [965:958]  extra cycles before the row below becomes valid
+    [957:830]  expected high_out row (local wire 63)
+    [829:702]  expected low_out row (local wire 0)
+    [701:574]  high_in row (the wire above the partition)
+    [573:446]  low_in row (the wire below the partition)
+    [445:0]    window_data
+
+NAME.runs.hex
+    The expected run records in order, one 23-bit record per line, each slice
+    closed by its end-of-slice record.
 """
 
 import argparse
@@ -930,6 +952,248 @@ def counting_case():
     return case
 
 
+# Partition run
+
+
+PARTITION_WIRES = 64
+WINDOW_WIRES = 191
+PARTITION_LINES = 512
+PARTITION_RECORDS = 8192
+SLICE_END = 1 << 22
+
+
+def plane_window(plane_bits, first, width):
+    """Wires first to first + width - 1 of a plane, where wires outside 0 to 255 read as 0."""
+    shifted_bits = plane_bits << -first if first < 0 else plane_bits >> first
+    return shifted_bits & ((1 << width) - 1)
+
+
+def row_reach(row):
+    return (row | (row << 1) | (row >> 1)) & hcm.ROW_MASK
+
+
+def run_mask(start, end):
+    return ((1 << (end - start + 1)) - 1) << start
+
+
+class PartitionCase:
+    """Windows and links for one partition, and the run records that it must send."""
+
+    def __init__(self, name):
+        self.name = name
+        self.lines = []
+        self.records = []
+        self.log = []
+
+    def window(self, planes, partition, tolerance=0, reset=False, link_delay=0, gap=0, stall=0):
+        """One slice as partition 0 to 3 sees it, from whole planes. The first window of a case resets."""
+        u_bits, v_bits, y_bits = planes
+        rows = hcm.coincidence_rows(u_bits, v_bits, y_bits, tolerance)
+        if tolerance:
+            u_bits = hcm.widen(u_bits)
+            v_bits = hcm.widen(v_bits)
+        reset = reset or not self.lines
+        first = PARTITION_WIRES * partition
+        last = first + PARTITION_WIRES - 1
+        low_row = rows[first - 1] if first > 0 else 0
+        high_row = rows[last + 1] if last + 1 < hcm.WIRES else 0
+
+        # Expected records: the model's runs of this partition, then the slice end
+        runs = [run for run in hcm.slice_runs(rows) if first <= run[0] <= last]
+        for wire, start, end, low, high in runs:
+            self.records.append(((wire - first) << 16) | (start << 9) | (end << 2) | (low << 1) | high)
+        self.records.append(SLICE_END)
+
+        # Pack the line, lowest field first, with bit 1023 marking a slice
+        fields = (
+            (plane_window(y_bits, first, PARTITION_WIRES), PARTITION_WIRES),
+            (plane_window(u_bits, first - 64, WINDOW_WIRES), WINDOW_WIRES),
+            (plane_window(v_bits, first - 64, WINDOW_WIRES), WINDOW_WIRES),
+            (low_row, hcm.POSITIONS),
+            (high_row, hcm.POSITIONS),
+            (rows[first], hcm.POSITIONS),
+            (rows[last], hcm.POSITIONS),
+            (link_delay, 8),
+            (gap, 8),
+            (stall, 8),
+            (int(reset), 1),
+        )
+        line = 1 << 1023
+        shift = 0
+        for value, width in fields:
+            assert 0 <= value < 1 << width, (self.name, value, width)
+            line |= value << shift
+            shift += width
+        self.lines.append(f"{line:0256x}")
+        self.log.append({"partition": partition, "reset": reset, "link_delay": link_delay, "rows": rows, "runs": runs})
+
+    def save(self, folder):
+        assert len(self.lines) <= PARTITION_LINES, self.name
+        assert len(self.records) <= PARTITION_RECORDS, self.name
+        with open(os.path.join(folder, self.name + ".windows.hex"), "w") as handle:
+            handle.write(HEADER)
+            handle.writelines(line + "\n" for line in self.lines)
+        with open(os.path.join(folder, self.name + ".runs.hex"), "w") as handle:
+            handle.write(HEADER)
+            handle.writelines(f"{record:06x}\n" for record in self.records)
+
+    # Queries for the checks below
+
+    def contacts(self):
+        """Every run with its place in its row and the positions at which it touches the row below."""
+        for entry in self.log:
+            rows = entry["rows"]
+            order = {}
+            for wire, start, end, low, high in entry["runs"]:
+                below = rows[wire - 1] if wire > 0 else 0
+                index = order.get(wire, 0)
+                order[wire] = index + 1
+                yield entry, (wire, start, end, low, high), index, run_mask(start, end) & row_reach(below)
+
+
+def can_cross(wire, position):
+    return 0 <= wire + position - 64 < hcm.WIRES and 0 <= wire - position + 63 < hcm.WIRES
+
+
+def planes_of(crossings):
+    """U, V and Y planes that cross at each (wire, position)."""
+    planes = [0, 0, 0]
+    for wire, position in crossings:
+        assert can_cross(wire, position), (wire, position)
+        u_wire = wire + position - 64
+        v_wire = wire - position + 63
+        planes[hcm.PLANE_U] |= 1 << u_wire
+        planes[hcm.PLANE_V] |= 1 << v_wire
+        planes[hcm.PLANE_Y] |= 1 << wire
+    return planes
+
+
+def random_planes(rng, partition):
+    """Random planes over one partition's window and the wires next to it, sparse to dense."""
+    first = PARTITION_WIRES * partition
+    u_density, v_density, y_density = rng.choice(
+        ((0.1, 0.1, 0.6), (0.3, 0.06, 0.9), (0.06, 0.3, 0.9), (0.2, 0.2, 0.4), (0.15, 0.15, 1.0))
+    )
+    planes = [0, 0, 0]
+    for wire in range(max(first - 65, 0), min(first + 128, hcm.WIRES)):
+        if rng.random() < u_density:
+            planes[hcm.PLANE_U] |= 1 << wire
+        if rng.random() < v_density:
+            planes[hcm.PLANE_V] |= 1 << wire
+    for wire in range(max(first - 1, 0), min(first + 65, hcm.WIRES)):
+        if rng.random() < y_density:
+            planes[hcm.PLANE_Y] |= 1 << wire
+    return planes
+
+
+def lone_crossings(partition, offset, positions):
+    """Crossings on every third wire, so no row has a neighbour and every flag is clear."""
+    first = PARTITION_WIRES * partition
+    crossings = []
+    for index, local in enumerate(range(offset, PARTITION_WIRES, 3)):
+        wire = first + local
+        position = clamp_position(wire, positions[index % len(positions)])
+        if can_cross(wire, position):
+            crossings.append((wire, position))
+    return planes_of(crossings)
+
+
+def full_edges(partition):
+    """Whole U and V windows with Y on the edge wires and their neighbours, so
+    the edge rows and the link rows are full where the planes reach."""
+    first = PARTITION_WIRES * partition
+    planes = [0, 0, 0]
+    for wire in range(max(first - 65, 0), min(first + 128, hcm.WIRES)):
+        planes[hcm.PLANE_U] |= 1 << wire
+        planes[hcm.PLANE_V] |= 1 << wire
+    for local in (-1, 0, 1, 62, 63, 64):
+        if 0 <= first + local < hcm.WIRES:
+            planes[hcm.PLANE_Y] |= 1 << (first + local)
+    return planes
+
+
+def second_contacts(partition, position, reach):
+    """Pairs of wires in which the upper row has two runs and only the second
+    touches the row below, at the given position."""
+    first = PARTITION_WIRES * partition
+    crossings = []
+    for index, local in enumerate(range(1 + partition, PARTITION_WIRES, 7)):
+        wire = first + local
+        lower = clamp_position(wire - 1, position + reach[index % len(reach)])
+        upper = clamp_position(wire, position)
+        other = clamp_position(wire, upper - 20 - 7 * (index % 4))
+        if abs(lower - upper) > 1 or other >= upper - 2:
+            continue
+        if not (can_cross(wire, other) and can_cross(wire, upper) and can_cross(wire - 1, lower)):
+            continue
+        crossings += [(wire, other), (wire, upper), (wire - 1, lower)]
+    return planes_of(crossings)
+
+
+def partition_flags():
+    """Adjacency flags at the partition's run port, which the top never shows."""
+    rng = random.Random(61)
+    case = PartitionCase("partition_flags")
+    for partition in range(4):
+        for offset in range(3):
+            case.window(lone_crossings(partition, offset, (76, 100, 99, 101, 75, 77, 0, 127)), partition,
+                        gap=rng.choice([0, 0, 5, 30]))
+        for position in (73, 20, 100, 126):
+            case.window(second_contacts(partition, position, (-1, 0, 1)), partition, gap=rng.choice([0, 3]))
+        case.window(full_edges(partition), partition, gap=rng.choice([0, 3]))
+    for index in range(24):
+        partition = index % 4
+        stall = rng.choice([0, 0, 0, 40, 150])
+        case.window(random_planes(rng, partition), partition, tolerance=rng.randint(0, 1),
+                    gap=rng.choice([0, 0, 2, 12]), stall=stall)
+
+    # A wrong reach at 76 or at 99 to 101, or a lost contact at 73 on a later run, must change a record
+    runs = list(case.contacts())
+    check(any(run[1] <= 76 <= run[2] and not run[3] for _entry, run, _index, _contact in runs),
+          "partition_flags needs a run over position 76 without a row below")
+    check(any(run[1] <= 101 and run[2] >= 99 and not run[3] for _entry, run, _index, _contact in runs),
+          "partition_flags needs a run over positions 99 to 101 without a row below")
+    check(any(index > 0 and contact == 1 << 73 for _entry, _run, index, contact in runs),
+          "partition_flags needs a later run that touches the row below at 73 alone")
+
+    # Every position of both edge rows must be set in some window, and clear in another
+    for name, wire in (("low_out", 0), ("high_out", PARTITION_WIRES - 1)):
+        rows = [entry["rows"][PARTITION_WIRES * entry["partition"] + wire] for entry in case.log]
+        set_somewhere = clear_somewhere = 0
+        for row in rows:
+            set_somewhere |= row
+            clear_somewhere |= ~row & hcm.ROW_MASK
+        check(set_somewhere == clear_somewhere == hcm.ROW_MASK, f"partition_flags needs every bit of {name} both ways")
+    return case
+
+
+def partition_reset_links():
+    """The first window after a reset, with the row below arriving late behind its valid bit."""
+    rng = random.Random(62)
+    case = PartitionCase("partition_reset_links")
+    for partition, link_delay in ((1, 1), (2, 3), (3, 8), (1, 20), (2, 2)):
+        wires = [PARTITION_WIRES * partition + local for local in (0, 2, 5, 9)]
+        crossings = [(wire, clamp_position(wire, 70 + 9 * (wire % PARTITION_WIRES))) for wire in wires]
+        case.window(planes_of(crossings), partition, reset=True, link_delay=link_delay, gap=rng.choice([0, 4]))
+        for _ in range(2):
+            case.window(random_planes(rng, partition), partition, gap=rng.choice([0, 6]))
+
+    # The late row below must decide a flag of local wire 0 in the first slice after a reset
+    check(
+        any(
+            entry["reset"] and entry["link_delay"] > 0 and entry["partition"] > 0
+            and run[0] % PARTITION_WIRES == 0 and not run[3]
+            for entry, run, _index, _contact in case.contacts()
+        ),
+        "partition_reset_links needs a run on local wire 0 without a row below after a reset",
+    )
+    return case
+
+
+def partition_cases():
+    return [partition_flags(), partition_reset_links()]
+
+
 def all_cases():
     cases = [workload_rate(), workload_sweep(), workload_load()]
     for seed in (1, 2):
@@ -978,6 +1242,9 @@ def main():
         case.save(arguments.out)
         total_points += len(case.model.points)
         print(f"gen_cases: {case.name}: {len(case.lines)} events, {len(case.model.points)} points")
+    for case in partition_cases():
+        case.save(arguments.out)
+        print(f"gen_cases: {case.name}: {len(case.lines)} windows, {len(case.records)} run records")
     print(f"gen_cases: {total_points} points in {arguments.out}")
 
 

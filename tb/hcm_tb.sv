@@ -82,6 +82,40 @@ module hcm_tb;
         .scan_out    (scan_out)
     );
 
+    // Partition on its own, for the partition run
+    logic         partition_rst_n = 1'b0;
+    logic         partition_window_valid = 1'b0;
+    wire          partition_window_ready;
+    logic [445:0] partition_window_data = '0;
+    logic [128:0] partition_low_in = '0;
+    wire  [128:0] partition_low_out;
+    logic [128:0] partition_high_in = '0;
+    wire  [128:0] partition_high_out;
+    wire          partition_run_valid;
+    logic         partition_run_ready = 1'b0;
+    wire  [22:0]  partition_run_data;
+
+    // verilator lint_off PINCONNECTEMPTY
+    hcm_partition partition_dut (
+        .clk          (clk),
+        .rst_n        (partition_rst_n),
+        .window_valid (partition_window_valid),
+        .window_ready (partition_window_ready),
+        .window_data  (partition_window_data),
+        .low_in       (partition_low_in),
+        .low_out      (partition_low_out),
+        .high_in      (partition_high_in),
+        .high_out     (partition_high_out),
+        .run_valid    (partition_run_valid),
+        .run_ready    (partition_run_ready),
+        .run_data     (partition_run_data),
+        .scan_en      (1'b0),
+        .scan_mode    (1'b0),
+        .scan_in      (4'd0),
+        .scan_out     ()
+    );
+    // verilator lint_on PINCONNECTEMPTY
+
     // Run settings
     string test_name = "workload";
     int    seed = 1;
@@ -556,6 +590,7 @@ module hcm_tb;
         #(300.0);
         @(negedge clk);
         rst_n = 1'b1;
+        partition_rst_n = 1'b1;
         @(negedge pclk);
         presetn = 1'b1;
         wait_hit_ready("power-on");
@@ -618,6 +653,153 @@ module hcm_tb;
     // Marker to window latency
     task automatic test_latency();
         play_case("latency_merger_busy");
+    endtask
+
+    // Partition run
+    // The merger drops the low adjacency flag, so no port of the top shows it.
+    // This run feeds the lone partition with windows and link rows instead.
+    localparam int PARTITION_LINES   = 512;
+    localparam int PARTITION_RECORDS = 8192;
+
+    logic [1023:0] partition_lines[PARTITION_LINES];
+    logic [23:0]   partition_records[PARTITION_RECORDS];
+    string partition_case = "";
+    bit    partition_active = 1'b0;
+    int    partition_expected = 0;
+    int    partition_received = 0;
+    int    partition_ends = 0;
+    int    partition_stall_left = 0;
+
+    function automatic string record_fields(input logic [22:0] record);
+        if (record[22]) return "slice end";
+        return $sformatf("wire %0d positions %0d to %0d low %b high %b", record[21:16], record[15:9], record[8:2],
+                         record[1], record[0]);
+    endfunction
+
+    task automatic take_record(input logic [22:0] record);
+        logic [23:0] expected;
+        if (verbose) $display("record %h at cycle %0d", record, cycle);
+        if (partition_received >= partition_expected) begin
+            fail($sformatf("partition case %s: unexpected record %h (%s)", partition_case, record, record_fields(record)));
+        end else begin
+            expected = partition_records[partition_received];
+            if (record !== expected[22:0])
+                fail($sformatf("partition case %s: record %0d is %h (%s), expected %h (%s)", partition_case,
+                               partition_received, record, record_fields(record), expected[22:0],
+                               record_fields(expected[22:0])));
+        end
+        if (record[22]) partition_ends++;
+        partition_received++;
+    endtask
+
+    // Drive run_ready and take each record at the falling edge before its
+    // transfer. Draw random numbers only in this run, to keep the other runs'
+    // sequences as they were.
+    always @(negedge clk) begin
+        if (!partition_active) begin
+            partition_run_ready = 1'b0;
+        end else begin
+            if (partition_stall_left > 0) begin
+                partition_stall_left--;
+                partition_run_ready = 1'b0;
+            end else begin
+                partition_run_ready = $urandom_range(99) < 80;
+            end
+            if (partition_rst_n && partition_run_valid === 1'b1 && partition_run_ready)
+                take_record(partition_run_data);
+        end
+    end
+
+    task automatic wait_slice_ends(input int count);
+        int wait_cycles = 0;
+        while (partition_ends < count) begin
+            @(negedge clk);
+            if (++wait_cycles > 20000) begin
+                fail($sformatf("partition case %s: %0d of %0d slices ended", partition_case, partition_ends, count));
+                return;
+            end
+        end
+    endtask
+
+    task automatic play_partition(input string name);
+        string stem = {"tests/cases/", name};
+        logic [1023:0] line;
+        int windows = 0;
+        int wait_cycles;
+
+        for (int index = 0; index < PARTITION_LINES; index++) partition_lines[index] = '0;
+        for (int index = 0; index < PARTITION_RECORDS; index++) partition_records[index] = '1;
+        $readmemh({stem, ".windows.hex"}, partition_lines);
+        $readmemh({stem, ".runs.hex"}, partition_records);
+        partition_expected = 0;
+        while (partition_expected < PARTITION_RECORDS && !partition_records[partition_expected][23]) partition_expected++;
+        partition_case = name;
+        partition_received = 0;
+        partition_ends = 0;
+        partition_active = 1'b1;
+        $display("partition case %s: start, %0d records expected", name, partition_expected);
+
+        for (int index = 0; index < PARTITION_LINES && partition_lines[index][1023] === 1'b1; index++) begin
+            line = partition_lines[index];
+
+            // Reset with nothing in flight. Until the neighbours load, give
+            // the links the inverse of the coming rows with the valid bit low,
+            // which the partition must not use.
+            if (line[982]) begin
+                wait_slice_ends(windows);
+                partition_low_in = {1'b0, ~line[573:446]};
+                partition_high_in = {1'b0, ~line[701:574]};
+                partition_rst_n = 1'b0;
+                repeat (3) @(negedge clk);
+                partition_rst_n = 1'b1;
+                @(negedge clk);
+            end
+
+            // Offer the window for one cycle
+            repeat (int'(line[973:966])) @(negedge clk);
+            wait_cycles = 0;
+            while (partition_window_ready !== 1'b1) begin
+                @(negedge clk);
+                if (++wait_cycles > 20000) begin
+                    fail($sformatf("partition case %s: window %0d not taken", name, index));
+                    partition_active = 1'b0;
+                    return;
+                end
+            end
+            partition_window_valid = 1'b1;
+            partition_window_data = line[445:0];
+            @(negedge clk);
+            partition_window_valid = 1'b0;
+            partition_stall_left = int'(line[981:974]);
+            windows++;
+
+            // Check the edge rows and load the neighbours' rows, one cycle
+            // after the window as in the top. The row below may come later.
+            @(negedge clk);
+            if (partition_low_out !== {1'b1, line[829:702]})
+                fail($sformatf("partition case %s: low_out of window %0d is %h, expected %h", name, index,
+                               partition_low_out, {1'b1, line[829:702]}));
+            if (partition_high_out !== {1'b1, line[957:830]})
+                fail($sformatf("partition case %s: high_out of window %0d is %h, expected %h", name, index,
+                               partition_high_out, {1'b1, line[957:830]}));
+            partition_high_in = {1'b1, line[701:574]};
+            repeat (int'(line[965:958])) @(negedge clk);
+            partition_low_in = {1'b1, line[573:446]};
+        end
+
+        // Wait for the records, then for stragglers
+        wait_slice_ends(windows);
+        repeat (100) @(negedge clk);
+        if (partition_received != partition_expected)
+            fail($sformatf("partition case %s: %0d records, expected %0d", name, partition_received, partition_expected));
+        partition_active = 1'b0;
+        cases_played++;
+        $display("partition case %s: done, %0d windows, %0d records", name, windows, partition_received);
+    endtask
+
+    task automatic test_partition();
+        play_partition("partition_flags");
+        play_partition("partition_reset_links");
     endtask
 
     // Random register reads that run until the traffic stops
@@ -1046,7 +1228,7 @@ module hcm_tb;
 
     // Main sequence
     initial begin
-        string known = " workload random boundaries ring latency core_reset apb_reset reset_min apb ";
+        string known = " workload random boundaries ring latency core_reset apb_reset reset_min apb partition ";
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($urandom(seed));
@@ -1064,6 +1246,7 @@ module hcm_tb;
             "apb_reset":  test_apb_reset();
             "reset_min":  test_reset_min();
             "apb":        test_apb();
+            "partition":  test_partition();
             default:      fail($sformatf("unknown test %s (one of%s)", test_name, known));
         endcase
 
