@@ -188,12 +188,18 @@ proc scan_successors {net} {
     return $found
 }
 
-# A lockup latch: the kit's cell, open while its clock is low, with GATE_N on a net that clocks
-# scan flops of the chain's clock, beside the block pin that it feeds
+# A lockup latch: the kit's cell in any drive strength, since repair may size it up, open while
+# its clock is low, with GATE_N on a net that clocks scan flops of the chain's clock, beside the
+# block pin that it feeds
+proc is_lockup_latch {inst} {
+    regsub {_[0-9]+$} $::kit_lockup_latch {} family
+    return [string match ${family}_* [[$inst getMaster] getName]]
+}
+
 proc check_latch {latch index block_pin} {
     set name [$latch getName]
-    if {[[$latch getMaster] getName] ne $::kit_lockup_latch} {
-        problem "scan: chain $index passes $name, a [[$latch getMaster] getName], not a $::kit_lockup_latch"
+    if {![is_lockup_latch $latch]} {
+        problem "scan: chain $index passes $name, a [[$latch getMaster] getName], not a $::kit_lockup_latch or a larger one"
         return
     }
     set gate [$latch findITerm GATE_N]
@@ -349,7 +355,7 @@ proc check_scan {} {
     }
     set stray {}
     foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] getName] eq $::kit_lockup_latch && ![dict exists $chained $inst]} { lappend stray [$inst getName] }
+        if {[is_lockup_latch $inst] && ![dict exists $chained $inst]} { lappend stray [$inst getName] }
     }
     if {[llength $stray]} { problem "scan: [llength $stray] lockup latches on no chain, such as [lrange $stray 0 2]" }
 

@@ -5,7 +5,7 @@ source flow/lib/scan.tcl
 set level $::env(LEVEL)
 set database $::env(SCAN_DB)
 set out $::env(SCAN_OUT)
-set lockup_latches {sky130_fd_sc_hd__dlxtn_1}
+set lockup_latch_pattern sky130_fd_sc_hd__dlxtn_*
 
 set_thread_count 1
 read_db $database
@@ -80,7 +80,7 @@ proc scan_loads {net} {
                 lappend found [list flop $inst $inverted $latches]
             } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> index]} {
                 lappend found [list block [list $inst $index] $inverted $latches]
-            } elseif {$master in $::lockup_latches && $pin eq "D"} {
+            } elseif {[string match $::lockup_latch_pattern $master] && $pin eq "D"} {
                 # A lockup latch passes the bit within the same cycle, so it adds no delay
                 lappend queue [list [[$inst findITerm Q] getNet] $inverted [concat $latches [list $inst]]]
             } elseif {[regexp {__(clk)?(buf|inv|dly)} $master]} {

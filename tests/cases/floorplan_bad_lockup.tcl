@@ -1,8 +1,8 @@
 # Bad floorplan: a partition chain entered without its lockup latch
 
 # Removes the lockup latch in front of u_partition_2's scan_in[1], so that the chain runs from a
-# top flop straight into the partition, and gives the tie net back the name of scan_out[0], which
-# it carried before stitching. Writes the result for the floorplan check, which must fail on both.
+# top flop straight into the partition, and gives a tie-low net the name of scan_out[0], which
+# synthesis gave the top's constant net. Writes the result for the floorplan check, which must fail on both.
 source flow/lib/load.tcl
 read_libraries {slow}
 read_db build/hcm/3_place.odb
@@ -21,8 +21,17 @@ foreach iterm $loads {
 odb::dbNet_destroy $after
 puts "case: removed scan_lockup_u_partition_2_chain_1, [llength $loads] loads moved to [$before getName]"
 
-set tie [$block findNet tie_low]
-if {$tie eq "NULL"} { error "case: no net tie_low" }
+set tie NULL
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $kit_tie_cell} continue
+    set net [[$inst findITerm LO] getNet]
+    if {$net ne "NULL"} {
+        set tie $net
+        break
+    }
+}
+if {$tie eq "NULL"} { error "case: no tie-low net" }
+set old_name [$tie getName]
 $tie rename "scan_out\[0\]"
-puts "case: renamed tie_low to scan_out\[0\]"
+puts "case: renamed the tie-low net $old_name to scan_out\[0\]"
 write_db build/hcm/floorplan_bad_lockup.odb
