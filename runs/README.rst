@@ -188,6 +188,17 @@ corner, see the budgets document).
      - 
      - 
      - G1_power_up_state.rst
+   * - S3
+     - 2ca978b
+     - hcm_partition
+     - full sign-off, OPEN
+     - +0.065
+     - 0
+     - +0.033
+     - 
+     - DRC and LVS pass
+     - 204,136
+     - S1_first_signoff.rst
 
 The layout pictures are ``hcm_place.png`` and ``hcm_partition_place.png``
 (cell density after detailed placement) and ``hcm_final.png`` and

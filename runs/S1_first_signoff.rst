@@ -184,3 +184,25 @@ The project's own checks ran on the same layouts (``make -k own-checks``):
      - 51.2% (50% +/- 3); channels 40.0 um
 
 Each of these checks failed on its bad case in the same run.
+
+S3: the partition again, after the power-up and testbench changes
+-----------------------------------------------------------------
+
+With the merger table clocked directly and the assertions held until both
+resets are high (run G1, commit 9707902) and the testbench's own partition
+run (commit 2ca978b), the partition's layout unchanged, the partition's
+sign-off ran again in full at commit 2ca978b. A first pass failed only because
+the pending rows of gatesim and mutants had nothing left under them; with
+those rows removed::
+
+    PASS  bench        14 of 14 items passed, 296 s
+    PASS  gatesim      22 of 22 items passed, 420 s
+    PASS  mutants      2 of 2 items passed, 460 s
+    OPEN  clocks       9 of 10 items passed, 453 s
+    OPEN  electrical   9 of 13 items passed, 279 s
+    SIGNOFF OPEN hcm_partition (not signed off): 25 passed; open: clocks, electrical
+
+Mutants: 29 of 30; the survivor is a clock gate's test enable, which only
+capture mode shows, and the specification defines no outcome there. The
+partition's open items are the port skew (0.42 ns against 0.3) and the slews
+and loads at the slow corner that extraction shows over the estimate.

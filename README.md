@@ -21,8 +21,9 @@ runs/hcm_partition_final.png.
 
 Both levels are routed to GDS by `make`, and the full sign-off has run on
 both, in both modes and at the three corners with extracted parasitics (runs
-S1 and S2), so this is a first complete pass. Neither level is signed off:
-every miss is listed in signoff/pending with its figure, and
+S1 to S3), so this is a first complete pass. Neither level is signed off: the
+partition's last run is OPEN (port skew and slow-corner slews) and the top's
+fails. Every miss is listed in signoff/pending with its figure, and
 runs/S1_first_signoff.rst gives the cause and the fix of each. The outline is
 2,430 by 2,600 um, which holds the partition at 51% utilization. Each figure
 below names its run (runs/README.rst) and the commit it was made from.
@@ -50,8 +51,8 @@ typical-only views.
 | RTL coverage | 90% of lines and of branches | partition runs 100% and 100%; top passes | S1, S2 | met |
 | scan chains | 4 per partition, 8 at the top, no mixed clocks, lockup latches between levels | partition 4 x 889 flops; top 7 on clk (2,685 each, through the partitions' chains behind 16 lockup latches) and 1 on pclk (63); every chain shifts its pattern out unchanged | R3 at 5a42b07 | met |
 | no unknown control output after reset (four-state) | none | none over 345 clk cycles | C2 at 791af6c | met on RTL |
-| mutants | 26 of 30, 14 of 20 caught | top passes; partition 25 of 30 | S1, S2 | partition open |
-| any power-up state (gate-level simulation) | every run passes from random starts | top 20 of 20; partition 0 of 20, 10 of 10 on its synthesized netlist after commit 9707902 | S1, G1 | partition open until its next run |
+| mutants | 26 of 30, 14 of 20 caught | top passes; partition 29 of 30 (25 of 30 before its own testbench run) | S2, S3 at 2ca978b | met |
+| any power-up state (gate-level simulation) | every run passes from random starts | top 20 of 20; partition 22 of 22 (0 of 20 before commit 9707902) | S2, S3 at 2ca978b | met |
 
 After these runs the RTL changed once (commit 9707902, the merger table's
 clocking and the assertions' reset, run G1), and the flow gained fixes for
