@@ -46,6 +46,7 @@ set route_iterations 64
 
 # Antennas
 set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_rounds 3
 
 # GDS of the kit's cells, read in place
 set kit_gds $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds

@@ -19,18 +19,21 @@ detailed_route -output_drc $build/5_2_route.drc.rpt -droute_end_iter $route_iter
 set violations [route_violations $build/5_2_route.drc.rpt]
 puts "route: $violations violations after detailed routing"
 
-# Diodes on nets that still break the antenna rules, and one more pass over their wires
+# Diodes on nets that still break the antenna rules, and another pass over their wires, for up
+# to three rounds. One round left 50 nets in run R3.
 set antennas [check_antennas -report_file $build/5_2_route.antenna.rpt]
 puts "route: $antennas nets break the antenna rules after detailed routing"
-if {$antennas > 0} {
+set round 0
+while {$antennas > 0 && $round < $antenna_rounds} {
+    incr round
     foreach name [htree_net_names clk] { [[ord::get_db_block] findNet $name] setDoNotTouch 0 }
-    repair_antennas $antenna_diode -iterations 1 -ratio_margin 30
+    repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
     foreach name [htree_net_names clk] { [[ord::get_db_block] findNet $name] setDoNotTouch 1 }
     detailed_placement
     detailed_route -output_drc $build/5_2_route.drc.rpt -droute_end_iter $route_iterations -verbose 1
     set violations [route_violations $build/5_2_route.drc.rpt]
     set antennas [check_antennas -report_file $build/5_2_route.antenna.rpt]
-    puts "route: $violations violations and $antennas antenna nets after the diodes"
+    puts "route: round $round, $violations violations and $antennas antenna nets after the diodes"
 }
 
 # Fill the rows and connect every supply pin
