@@ -56,7 +56,8 @@ typical-only views.
 
 After these runs the RTL changed once (commit 9707902, the merger table's
 clocking and the assertions' reset, run G1), and the flow gained fixes for
-the H-tree buffer's orientation and the top's tie nets (commit 931d151).
+the H-tree buffer's orientation, the top's tie nets (commit 931d151) and its
+antenna rounds (commit d739ade).
 Neither has been through the top's back end yet, so the routed top predates
 them. The RTL is not frozen yet: the merger's table search must get a
 register stage first (see runs/R3_top_routed.rst).
