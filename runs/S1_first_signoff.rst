@@ -37,9 +37,10 @@ grid, IR drop, power and routing. The misses:
   mean, against 0.3 ns. The tree reached 0.641 ns of skew at slow once
   extracted, against 0.395 ns in the estimate.
 - electrical: 158 pins over their slew limit at slow. The repair before
-  routing saw the flow's estimate. An ECO round with ``repair_design`` took
-  the count to zero but opened 10,000 routing markers in the rerouted
-  neighbourhood and was stopped; it is in the ECO script, not yet run through.
+  routing saw the flow's estimate. An ECO round with ``repair_design`` resized
+  56 cells and added one buffer for them, but its detailed routing opened
+  about 10,000 markers in the rerouted neighbourhood and was stopped before
+  its result could be timed. The ECO script does not carry that round.
 
 Top
 ---
