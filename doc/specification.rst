@@ -539,6 +539,14 @@ and accumulates ``Q``, ``SW`` and ``SP``. One pipelined divider forms both
 centroids, so a point leaves every 2 cycles at most. A slice is finished for
 the ring when the merger has read every charge code of the slice.
 
+The cluster table decides on a run from registered inputs only. A record is
+compared with the open clusters when it enters the two-entry buffer, and the
+results move with it. The decision is registered and written into the table
+one cycle later, so the entries' clock gates are enabled from flops. The run
+that follows sees that decision through a bypass, and the clusters that it
+closes are listed from the registered decision. None of this changes the
+timing at the ports.
+
 APB bridge and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -731,11 +739,15 @@ slice that it closes, so markers are taken at most every second cycle.
 
    * - edge
      - step
+   * - before R
+     - the record is compared with the open clusters as it enters the
+       queues' two-entry buffer
    * - R
-     - the record is taken from the queues' two-entry buffer, the table
-       applies the clustering steps and the charge read is granted
+     - the record is taken from the buffer, the table applies the clustering
+       steps and the charge read is granted
    * - R+1
-     - the charge code is captured
+     - the charge code is captured, the decision is written into the table
+       and its closes are listed for the close queue
    * - R+2
      - the code is decoded to a factor and a shift
    * - R+3

@@ -21,6 +21,7 @@ module hcm_merger (
 );
 
     reg  [1:0]  queue;
+    reg  [3:0]  queue_select;
     reg  [22:0] record;
     integer     k;
 
@@ -28,11 +29,11 @@ module hcm_merger (
     always @(*) begin
         record = 23'd0;
         for (k = 0; k < 4; k = k + 1)
-            record = record | (run_data[k*23 +: 23] & {23{queue == k[1:0]}});
+            record = record | (run_data[k*23 +: 23] & {23{queue_select[k]}});
     end
 
-    // Entry fields: end of slice, wire, wire minus one, wire nonzero, start,
-    // end, end plus one, high flag; the low flag is not needed
+    // Entry fields: end of slice, wire, wire plus one, start, end, end plus
+    // one, high flag; the low flag is not needed
     wire [7:0]  record_wire  = {queue, record[21:16]};
     wire [6:0]  record_start = record[15:9];
     wire [6:0]  record_end   = record[8:2];
@@ -40,8 +41,7 @@ module hcm_merger (
     wire [40:0] record_entry = {
         record_last,
         record_wire,
-        record_wire - 8'd1,
-        record_wire != 8'd0,
+        {1'b0, record_wire} + 9'd1,
         record_start,
         record_end,
         {1'b0, record_end} + 8'd1,
@@ -57,16 +57,23 @@ module hcm_merger (
     wire accept       = run_valid[queue] & intake_ready;
     wire push_head    = accept & (~record_last | queue == 2'd3);
     wire take;
+    wire head_load       = take | (push_head & ~head_valid);
+    wire head_from_spare = take & spare_valid;
+    wire spare_load      = push_head & head_valid & ~take;
 
     assign run_ready = intake_ready ? (4'b0001 << queue) : 4'b0000;
 
     // Step to the next queue on each end-of-slice record; only the last
-    // queue's record goes on, to close the slice's clusters
+    // queue's record goes on, to close the slice's clusters. The select is
+    // kept one-hot as well for the record multiplexer.
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            queue <= 2'd0;
-        else if (accept && record_last)
-            queue <= queue + 2'd1;
+        if (!rst_n) begin
+            queue        <= 2'd0;
+            queue_select <= 4'b0001;
+        end else if (accept && record_last) begin
+            queue        <= queue + 2'd1;
+            queue_select <= {queue_select[2:0], queue_select[3]};
+        end
     end
 
     // Hold two entries, so that run_ready comes from a flop
@@ -84,22 +91,19 @@ module hcm_merger (
     end
 
     always @(posedge clk) begin
-        if (take)
-            head <= spare_valid ? spare : record_entry;
-        else if (push_head && !head_valid)
-            head <= record_entry;
-        if (push_head && head_valid && !take)
+        if (head_load)
+            head <= head_from_spare ? spare : record_entry;
+        if (spare_load)
             spare <= record_entry;
     end
 
-    wire       head_last         = head[40];
-    wire [7:0] head_wire         = head[39:32];
-    wire [7:0] head_wire_before  = head[31:24];
-    wire       head_wire_nonzero = head[23];
-    wire [6:0] head_start        = head[22:16];
-    wire [6:0] head_end          = head[15:9];
-    wire [7:0] head_end_next     = head[8:1];
-    wire       head_high         = head[0];
+    wire       head_last      = head[40];
+    wire [7:0] head_wire      = head[39:32];
+    wire [8:0] head_wire_next = head[31:23];
+    wire [6:0] head_start     = head[22:16];
+    wire [6:0] head_end       = head[15:9];
+    wire [7:0] head_end_next  = head[8:1];
+    wire       head_high      = head[0];
 
     reg  [15:0] free_slots;
     reg  [3:0]  free_slot;
@@ -109,6 +113,7 @@ module hcm_merger (
     wire [3:0]  target_slot;
     wire        target_new;
     wire        close_any;
+    wire        close_push;
     wire [3:0]  close_count;
     wire [53:0] close_list;
 
@@ -134,40 +139,60 @@ module hcm_merger (
     assign take        = take_run | take_end;
 
     hcm_merger_table u_table (
-        .clk              (clk),
-        .rst_n            (rst_n),
-        .scan_mode        (scan_mode),
-        .update           (take),
-        .end_of_slice     (head_last),
-        .run_wire         (head_wire),
-        .run_wire_before  (head_wire_before),
-        .run_wire_nonzero (head_wire_nonzero),
-        .run_start        (head_start),
-        .run_end_next     (head_end_next),
-        .run_high         (head_high),
-        .free_slot        (free_slot),
-        .target_slot      (target_slot),
-        .target_new       (target_new),
-        .close_any        (close_any),
-        .close_count      (close_count),
-        .close_list       (close_list)
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .scan_mode       (scan_mode),
+        .update          (take),
+        .head_load       (head_load),
+        .head_from_spare (head_from_spare),
+        .spare_load      (spare_load),
+        .record_wire     (record_wire),
+        .record_start    (record_start),
+        .record_end      (record_end),
+        .spare_wire      (spare[39:32]),
+        .spare_start     (spare[22:16]),
+        .spare_end       (spare[15:9]),
+        .end_of_slice    (head_last),
+        .run_wire_next   (head_wire_next),
+        .run_start       (head_start),
+        .run_end_next    (head_end_next),
+        .run_high        (head_high),
+        .free_slot       (free_slot),
+        .target_slot     (target_slot),
+        .target_new      (target_new),
+        .close_any       (close_any),
+        .close_push      (close_push),
+        .close_count     (close_count),
+        .close_list      (close_list)
     );
 
-    wire closes    = take & close_any;
-    wire push_tick = closes & ~slice_closed;
+    wire closes = take & close_any;
+    reg  push_tick;
+    reg  close_first;
 
-    // Pulse slice_done once the last end-of-slice record is taken
+    // Pulse slice_done once the last end-of-slice record is taken. The
+    // slice's first close pushes its tick a cycle later, still before the
+    // ring moves on. tick_full is then a cycle late, which is harmless: the
+    // slice's next runs pass on slice_closed, and after its end-of-slice
+    // record slice_done holds the next take back for that cycle.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slice_done   <= 1'b0;
             slice_closed <= 1'b0;
+            push_tick    <= 1'b0;
         end else begin
             slice_done <= take_end;
+            push_tick  <= closes & ~slice_closed;
             if (take_end)
                 slice_closed <= 1'b0;
             else if (closes)
                 slice_closed <= 1'b1;
         end
+    end
+
+    // Delay the first-close flag to the table's list, which comes a cycle later
+    always @(posedge clk) begin
+        close_first <= ~slice_closed;
     end
 
     reg        read_valid;
@@ -301,10 +326,10 @@ module hcm_merger (
     hcm_merger_close_queue u_close_queue (
         .clk        (clk),
         .rst_n      (rst_n),
-        .push       (take),
+        .push       (close_push),
         .push_count (close_count),
         .push_list  (close_list),
-        .push_first (~slice_closed),
+        .push_first (close_first),
         .pop        (issue_position),
         .out_valid  (queue_valid),
         .out_slot   (queue_slot),

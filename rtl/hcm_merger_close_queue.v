@@ -23,19 +23,19 @@ module hcm_merger_close_queue (
     reg  [6:0]           head;
     reg  [4:0]           write_pointer;
     reg  [4:0]           read_pointer;
-    reg  [4:0]           write_pointer_delayed [1:2];
+    reg  [4:0]           write_pointer_delayed;
     reg                  list_valid;
     reg  [3:0]           list_count;
     reg  [53:0]          list;
     reg                  list_first;
     integer              k;
 
-    // Register the table's list, which arrives late in the cycle
+    // Register the table's list, which holds at least one close on every push
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             list_valid <= 1'b0;
         else
-            list_valid <= push && push_count != 4'd0;
+            list_valid <= push;
     end
 
     always @(posedge clk) begin
@@ -68,22 +68,20 @@ module hcm_merger_close_queue (
         end
     endgenerate
 
-    // Show an entry two cycles after it is written, which is four cycles
+    // Show an entry one cycle after it is written, which is four cycles
     // after the table closes the cluster: its last charge has then been
     // added to its slot.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_pointer            <= 5'd0;
-            read_pointer             <= 5'd0;
-            write_pointer_delayed[1] <= 5'd0;
-            write_pointer_delayed[2] <= 5'd0;
+            write_pointer         <= 5'd0;
+            read_pointer          <= 5'd0;
+            write_pointer_delayed <= 5'd0;
         end else begin
             if (list_valid)
                 write_pointer <= write_pointer + {1'b0, list_count};
             if (pop)
                 read_pointer <= read_pointer + 5'd1;
-            write_pointer_delayed[1] <= write_pointer;
-            write_pointer_delayed[2] <= write_pointer_delayed[1];
+            write_pointer_delayed <= write_pointer;
         end
     end
 
@@ -101,7 +99,7 @@ module hcm_merger_close_queue (
         head <= next_head;
     end
 
-    assign out_valid = read_pointer != write_pointer_delayed[2];
+    assign out_valid = read_pointer != write_pointer_delayed;
     assign {out_slot, out_full, out_span, out_first} = head;
 
 endmodule
