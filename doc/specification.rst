@@ -543,9 +543,9 @@ The cluster table decides on a run from registered inputs only. A record is
 compared with the open clusters when it enters the two-entry buffer, and the
 results move with it. The decision is registered and written into the table
 one cycle later, so the entries' clock gates are enabled from flops. The run
-that follows sees that decision through a bypass, and the clusters that it
-closes are listed from the registered decision. None of this changes the
-timing at the ports.
+that follows sees that decision through a bypass, and the list of closes for
+the close queue is formed from the registered decision. None of this changes
+the timing at the ports.
 
 APB bridge and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
