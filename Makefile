@@ -83,7 +83,7 @@ $(PARTITION_VIEWS): $(PARTITION)/views.done
 BACKEND := flow/hcm_partition/setup.tcl flow/hcm_partition/backend.tcl flow/hcm_partition/clock.tcl \
 	flow/lib/report_tree.tcl $(LIBRARY) $(PARTITION_SDC)
 
-$(PARTITION)/stamps/cts: $(PARTITION)/3_place.odb flow/lib/cts.tcl flow/lib/balance.tcl flow/lib/htree.tcl flow/lib/levels.tcl flow/lib/scan.tcl \
+$(PARTITION)/stamps/cts: $(PARTITION)/3_place.odb flow/lib/cts.tcl flow/lib/balance.tcl flow/lib/port_align.tcl flow/lib/htree.tcl flow/lib/levels.tcl flow/lib/scan.tcl \
 		$(BACKEND) FORCE
 	$(stamp)
 
@@ -102,7 +102,7 @@ $(PARTITION)/stamps/route: $(PARTITION)/5_1_grt.odb flow/lib/route.tcl $(BACKEND
 $(PARTITION)/5_route.odb: $(PARTITION)/stamps/route
 	$(call run,route-partition,$(PARTITION)/route.log,env LEVEL=hcm_partition openroad -no_init -exit flow/lib/route.tcl)
 
-$(PARTITION)/stamps/eco: $(PARTITION)/5_route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/hcm_partition/eco.tcl $(BACKEND) FORCE
+$(PARTITION)/stamps/eco: $(PARTITION)/5_route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/hcm_partition/eco.tcl flow/lib/port_align.tcl $(BACKEND) FORCE
 	$(stamp)
 
 $(PARTITION)/5_eco.odb: $(PARTITION)/stamps/eco

@@ -18,6 +18,8 @@ set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_cluster_size 16
 set cts_cluster_diameter 60
 set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_8
+set cts_split_buffer sky130_fd_sc_hd__clkbuf_4
+set cts_sink_slew_limit 0.25
 set leaf_span_limit 150
 
 # Balancing to the partitions' registers. The delays are those of each cell at the slow corner.

@@ -75,6 +75,10 @@ set_propagated_clock [all_clocks]
 hang_on_leaves $srams $register_net $cts_leaf_buffer
 split_mixed_leaves $register_net $cts_leaf_buffer
 split_wide_leaves [[[$block findInst pclk_root] getFirstOutput] getNet] $leaf_span_limit $cts_leaf_buffer
+
+# Registers hung far out on a net of the tree's upper levels get a leaf buffer beside them: 18
+# merger registers reached 174 ps of clock slew at the typical corner after routing
+leaf_buffer_slow_sinks $cts_sink_slew_limit $cts_split_buffer
 estimate_parasitics -placement
 report_clock_tree cts_built $build/4_cts.built.rpt
 

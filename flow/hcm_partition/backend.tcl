@@ -19,6 +19,19 @@ set balance_cells {
 set balance_tolerance 0.09
 set balance_rounds 3
 
+# Port registers: the port budgets count from the clock's mean arrival, and sign-off holds each
+# register on a port path within 0.3 ns of it. Two window registers stood 0.42 ns early at the
+# slow corner after extraction (0.14 ns in the placement estimate of the tree). Those more than
+# the tolerance early get a delay cell in front of their clock pin, at the tree (estimate) and
+# again in the ECO (extraction).
+set port_align_skip {clk rst_n scan_en scan_mode scan_in scan_out}
+set port_align_cells {
+    sky130_fd_sc_hd__clkbuf_2 0.18
+    sky130_fd_sc_hd__clkdlybuf4s18_2 0.30
+}
+set port_align_tolerance 0.1
+set port_align_eco_tolerance 0.2
+
 # Timing repair. The hold margin covers the gap between the flow's estimates and extraction.
 set setup_margin 0.05
 set hold_margin 0.08
@@ -28,7 +41,12 @@ set hold_buffer_limit_pct 8.0
 # the stock adjustment of 0.2. With 0.6 and 0.45 on met1 and met2 it still overflowed after 800
 # rounds of rip-up.
 set layer_adjustments {met1 0.2 met2 0.2 met3 0.2 met4 0.2}
-set max_wire_length 300
+# Nets longer than this get a buffer. Since the estimate was calibrated against extraction,
+# repair_design sees the long nets' slews itself: a limit of 300 um split 793 nets with 963
+# buffers (53.8% utilization at global route, setup +0.135 ns), and 600 um split 97 with 108
+# (51.6%, setup +0.199 ns). The partition is 695 um wide, so a net from edge to edge still gets
+# one.
+set max_wire_length 600
 set route_setup_floor -0.1
 set route_hold_floor -0.02
 

@@ -5,5 +5,15 @@ set eco_setup_margin 0.02
 set eco_hold_margin 0.03
 set eco_rounds 2
 
+# Port registers clocked more than the tolerance before the clock's mean on the extracted layout
+# get a delay cell in front of their clock pin (see backend.tcl)
+source flow/lib/port_align.tcl
+
+proc eco_pending {} {
+    return [align_port_registers clk slow $::port_align_skip {} $::port_align_eco_tolerance 0]
+}
+
 # Edits by hand on the routed database, ahead of the repair
-proc eco_edits {} {}
+proc eco_edits {} {
+    align_port_registers clk slow $::port_align_skip $::port_align_cells $::port_align_eco_tolerance 0
+}

@@ -126,3 +126,29 @@ proc balance_clock_groups {clock_port corner cells tolerance rounds} {
     puts [format "clock: %d balancing cells, group means within %.3f ns at %s" $added $spread $corner]
     return $added
 }
+
+# Moves the registers whose clock pin's slew (the worst loaded corner) is over the limit onto a
+# leaf buffer of their own net's, one buffer a net
+proc leaf_buffer_slow_sinks {limit buffer} {
+    estimate_parasitics -placement
+    set block [ord::get_db_block]
+    set nets {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $limit} continue
+        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        if {$net ne "NULL" && ![$net isDoNotTouch]} { dict set nets [$net getName] $net }
+    }
+    foreach net [dict values $nets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [is_clock_sink $iterm]} {
+                lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        if {![llength $pins]} continue
+        insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name clock_leaf
+        puts "cts: [llength $pins] registers of [$net getName] moved onto a leaf buffer"
+    }
+    estimate_parasitics -placement
+    return [dict size $nets]
+}

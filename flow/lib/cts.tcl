@@ -5,6 +5,7 @@ source flow/lib/report.tcl
 source flow/lib/report_tree.tcl
 source flow/lib/scan.tcl
 source flow/lib/balance.tcl
+source flow/lib/port_align.tcl
 source flow/lib/htree.tcl
 source flow/lib/levels.tcl
 source flow/$level/backend.tcl
@@ -32,28 +33,17 @@ report_clock_tree cts_built $build/4_cts.built.rpt
 
 # Give the registers that the tree builder hung far out on a net of its upper levels a leaf
 # buffer beside them. Their clock pins broke the slew limit at the typical corner.
-set block [ord::get_db_block]
-set nets {}
-foreach pin [sta::all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= $cts_sink_slew_limit} continue
-    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-    if {$net ne "NULL"} { dict set nets [$net getName] $net }
-}
-foreach net [dict values $nets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && [is_clock_sink $iterm]} {
-            lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        }
-    }
-    insert_buffer -buffer_cell $cts_split_buffer -load_pins $pins -buffer_name clock_leaf
-    puts "cts: [llength $pins] registers of [$net getName] moved onto a leaf buffer"
-}
+leaf_buffer_slow_sinks $cts_sink_slew_limit $cts_split_buffer
 estimate_parasitics -placement
 
 # Bring the gated and free groups to the latest group's mean latency
 balance_clock_groups clk slow $balance_cells $balance_tolerance $balance_rounds
 detailed_placement
+
+# Port registers that the tree clocks well before the mean get a delay cell each
+if {[info exists port_align_cells]} {
+    align_port_registers clk slow $port_align_skip $port_align_cells $port_align_tolerance
+}
 
 # Read the constraints again, so that the port delays count from the tree's mean arrival
 set ::clock_tree_built 1

@@ -46,15 +46,26 @@ lassign [worst_slacks] setup hold
 puts [format "eco: routed layout, worst setup %.3f ns at slow, worst hold %.3f ns at fast" $setup $hold]
 report_setup eco_before $build/5_eco.before_setup.rpt
 
+# Hand edits that the level asks for on the extracted layout, such as port registers clocked too
+# far from the mean
+if {[info commands eco_pending] eq ""} { proc eco_pending {} { return 0 } }
+set edits [eco_pending]
+puts "eco: $edits edits pending"
+
 set round 0
-while {($setup < $eco_setup_margin || $hold < $eco_hold_margin) && $round < $eco_rounds} {
+while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $edits) && $round < $eco_rounds} {
     incr round
     set before [cell_masters]
 
-    # Open the routed layout to new cells
+    # Open the routed layout to new cells. The new cells' nets have no parasitics until the
+    # round's extraction, so the slacks are taken again after the edits, on pin loads alone there.
     remove_fillers
     global_route -start_incremental
-    eco_edits
+    if {$edits} {
+        eco_edits
+        lassign [worst_slacks] setup hold
+        puts [format "eco: after the edits, worst setup %.3f ns at slow, worst hold %.3f ns at fast" $setup $hold]
+    }
     if {$hold < $eco_hold_margin} { repair_timing -hold -hold_margin $eco_hold_margin -verbose }
     if {$setup < $eco_setup_margin} { repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose }
 
@@ -103,6 +114,8 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin) && $round < $eco
     read_parasitics round_$round
     lassign [worst_slacks] setup hold
     puts [format "eco: after round %d, worst setup %.3f ns at slow, worst hold %.3f ns at fast" $round $setup $hold]
+    set edits [eco_pending]
+    puts "eco: $edits edits pending after round $round"
 }
 if {$round == 0} { puts "eco: nothing to repair" }
 

@@ -1,8 +1,12 @@
 # Wire parasitics from the kit's extraction rules
 
 # Reads one corner's *.calibre rules and sets each routing layer's unit R and C. The estimate is a
-# minimum-width wire between the layers below and above it, with a neighbour one free track away on
-# each side, which is what a half-used routing layer looks like.
+# minimum-width wire between the layers below and above it, with a neighbour on the next track on
+# each side. Calibrated on the routed partition at the slow corner: with a neighbour one free track
+# away, the global-route estimate of the nets over 50 fF was 1.49 times below extraction (1,875
+# nets) and the placement estimate 1.64 times; with the next track, the global-route estimate of
+# those nets came within 0.1% of extraction, and nets under 20 fF came out above it. The short
+# nets' excess is the router's own granularity; the long nets set the slews and the loads.
 proc set_rc_from_rules {corner rules corner_lef} {
     set layers {li1 met1 met2 met3 met4 met5}
     set tech [[ord::get_db] getTech]
@@ -33,7 +37,8 @@ proc set_rc_from_rules {corner rules corner_lef} {
         set layer [$tech findLayer $name]
         set width [expr {[$layer getWidth] / 1000.0}]
         set pitch [expr {[$layer getPitch] / 1000.0}]
-        set spacing [expr {2 * $pitch - $width}]
+        set tracks [expr {[info exists ::rc_neighbour_tracks] ? $::rc_neighbour_tracks : 1}]
+        set spacing [expr {$tracks * $pitch - $width}]
         set choice "OVER [expr {$metal - 1}] UNDER [expr {$metal + 1}]"
         if {![dict exists $tables $metal $choice]} { set choice "OVER [expr {$metal - 1}]" }
         if {![dict exists $tables $metal $choice]} { error "rc: no usable table for $name in $rules" }
