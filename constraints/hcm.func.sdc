@@ -52,6 +52,15 @@ if {[info exists ::flow_scan_free]} {
     set_multicycle_path -hold 3 -from [get_ports scan_en]
 }
 set outside [at_mean_arrival pclk]
+if {[info exists ::flow_scan_free]} {
+    # The pclk chain's flops take scan_en against pclk. Timed against clk, they were a crossing
+    # whose launch counted clk's whole tree latency (-3.05 ns after the tree), which no
+    # repair can mend and which does not exist in either sign-off mode.
+    set_input_delay {*}$outside -max 5.0 -add_delay [get_ports scan_en]
+    set_input_delay {*}$outside -min 0.0 -add_delay [get_ports scan_en]
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+    set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+}
 set_input_delay {*}$outside -max 5.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$outside -max 5.0 [get_ports {scan_out[7]}]

@@ -85,6 +85,12 @@ report_clock_tree cts_built $build/4_cts.built.rpt
 # Balance the top's registers to the partitions' registers at the slow corner
 set taps [report_taps cts_built $build/4_cts.taps_built.rpt hcm_partition clk $tap_spread_limit]
 set target [expr {[dict get $taps slow] + [tcl::mathop::+ {*}[dict get $insertion slow]] / 2}]
+# The SRAMs' read ports get no balancing cell of their own: their read data reaches the
+# registers half a cycle after the clock, while their address and select come from registers a
+# whole cycle ahead (at least 2.0 ns of setup slack at the tree, against -0.11 ns on the read data
+# when they were balanced to the target like the registers). They stay at the level of the
+# leaf buffers beside them, ahead of the registers by what the leaves' own cells add.
+set ::balance_skip_pins {*.u_macro/clk1}
 puts [format "clock: target latency %.3f ns at the slow corner" $target]
 balance_to_target $target slow [$block findInst clock_registers_root] [$block findInst clock_gates_root] \
     $balance_cells $balance_tolerance $balance_rounds

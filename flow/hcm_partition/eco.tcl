@@ -3,7 +3,7 @@
 # Repair only what extraction shows below these margins
 set eco_setup_margin 0.02
 set eco_hold_margin 0.03
-set eco_rounds 2
+set eco_rounds 3
 
 # Port registers clocked more than the tolerance before the clock's mean on the extracted layout
 # get a delay cell in front of their clock pin (see backend.tcl)

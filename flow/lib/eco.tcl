@@ -66,8 +66,14 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $edits) && $ro
         lassign [worst_slacks] setup hold
         puts [format "eco: after the edits, worst setup %.3f ns at slow, worst hold %.3f ns at fast" $setup $hold]
     }
-    if {$hold < $eco_hold_margin} { repair_timing -hold -hold_margin $eco_hold_margin -verbose }
-    if {$setup < $eco_setup_margin} { repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose }
+    # One kind of repair a round: a second repair in the same incremental session stopped on a
+    # net that the first had changed (RSZ-0074 on the top, after hold buffers), since its global
+    # route is only rebuilt at the end of the session. Setup goes first.
+    if {$setup < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+    } elseif {$hold < $eco_hold_margin} {
+        repair_timing -hold -hold_margin $eco_hold_margin -verbose
+    }
 
     # Legalize only the new and resized cells
     set after [cell_masters]

@@ -96,11 +96,19 @@ proc partition_insertion {views block_clock_pin} {
 # Latency of the top's registers and SRAM clock pins at the corner, keyed by the clock gate above
 # each register or, for a register on the ungated tree and an SRAM, by its leaf net:
 # {gate|net ns}. The hardened blocks' pins are left out.
+# Clock pins that balancing leaves alone, by glob patterns in ::balance_skip_pins
+proc skipped_in_balance {name} {
+    if {![info exists ::balance_skip_pins]} { return 0 }
+    foreach pattern $::balance_skip_pins { if {[string match $pattern $name]} { return 1 } }
+    return 0
+}
+
 proc leaf_latencies {corner {clock clk} {blocks hcm_partition}} {
     set groups {}
     set latencies [::clock_arrival::latencies $blocks]
     if {![dict exists $latencies $clock]} { return {} }
     dict for {pin corners} [dict get $latencies $clock] {
+        if {[skipped_in_balance [get_full_name $pin]]} continue
         set iterm [sta::sta_to_db_pin $pin]
         set inst [$iterm getInst]
         set group [expr {[[$inst getMaster] isBlock] ? "free" : [clock_group_of $inst]}]
