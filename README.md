@@ -54,13 +54,18 @@ typical-only views.
 | mutants | 26 of 30, 14 of 20 caught | top passes; partition 29 of 30 (25 of 30 before its own testbench run) | S2, S3 at 2ca978b | met |
 | any power-up state (gate-level simulation) | every run passes from random starts | top 20 of 20; partition 22 of 22 (0 of 20 before commit 9707902) | S2, S3 at 2ca978b | met |
 
-After these runs the RTL changed once (commit 9707902, the merger table's
-clocking and the assertions' reset, run G1), and the flow gained fixes for
-the H-tree buffer's orientation, the top's tie nets (commit 931d151) and its
-antenna rounds (commit d739ade).
-Neither has been through the top's back end yet, so the routed top predates
-them. The RTL is not frozen yet: the merger's table search must get a
-register stage first (see runs/R3_top_routed.rst).
+## RTL freeze
+
+The RTL is frozen from commit 525d575, which registers the merger table's
+decision a cycle ahead of its write (the change that run S2 called for: the
+table search to the entries' clock-gate enables missed setup by 1.374 ns).
+Coverage on that RTL is 100% of lines and 99.2% of branches at the top, and
+100% and 100% at the partition, in CI. The floorplan that goes with it: the
+top's outline is 2,430 by 2,600 um with a notch of 850.5 by 1,040 um, and
+the partition's outline 703.8 by 603.84 um (694.6 by 592.96 um of core),
+which holds the partition near 50% utilization (51.2% routed in run R2).
+A later change to rtl/ needs a reason from a report, a review finding or a
+failing test, written in its commit message.
 
 ## Using it
 
