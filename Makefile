@@ -123,7 +123,7 @@ $(PARTITION)/6_final.gds: $(PARTITION)/stamps/gds
 		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 		--gds $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds)
 
-$(PARTITION)/stamps/views_final: $(PARTITION)/6_final.odb flow/lib/views_final.tcl $(BACKEND) FORCE
+$(PARTITION)/stamps/views_final: $(PARTITION)/6_final.odb flow/lib/views_final.tcl scripts/sram_views.py $(BACKEND) FORCE
 	$(stamp)
 
 # The routed views go to a folder of their own, so that the top keeps its placed views until it
@@ -136,8 +136,14 @@ $(PARTITION)/final/views.done: $(PARTITION)/stamps/views_final
 
 # Views of the globally routed partition, so that the top's back end can start while the partition
 # is routed in detail
-$(PARTITION)/stamps/views_early: $(PARTITION)/5_1_grt.odb flow/lib/views_final.tcl $(BACKEND) FORCE
+$(PARTITION)/stamps/views_early: $(PARTITION)/5_1_grt.odb flow/lib/views_final.tcl scripts/sram_views.py $(BACKEND) FORCE
 	$(stamp)
+
+# The view files themselves, so that the top's stamps hash their content
+EARLY_VIEWS := $(PARTITION)/early/hcm_partition.lef $(foreach corner,$(CORNERS),$(PARTITION)/early/hcm_partition_$(corner).lib)
+FINAL_VIEWS := $(PARTITION)/final/hcm_partition.lef $(foreach corner,$(CORNERS),$(PARTITION)/final/hcm_partition_$(corner).lib)
+$(EARLY_VIEWS): $(PARTITION)/early/views.done
+$(FINAL_VIEWS): $(PARTITION)/final/views.done
 
 $(PARTITION)/early/views.done: $(PARTITION)/stamps/views_early
 	$(call run,views-early-slow,$(PARTITION)/views_early_slow.log,env LEVEL=hcm_partition VIEW_STAGE=grt VIEW_CORNER=slow openroad -no_init -exit flow/lib/views_final.tcl)
@@ -205,10 +211,10 @@ TOP_VIEW_DIR := $(PARTITION)
 TOP_VIEW_FILES := $(PARTITION_VIEWS)
 else ifeq ($(TOP_VIEWS),early)
 TOP_VIEW_DIR := $(PARTITION)/early
-TOP_VIEW_FILES := $(PARTITION)/early/views.done
+TOP_VIEW_FILES := $(EARLY_VIEWS)
 else
 TOP_VIEW_DIR := $(PARTITION)/final
-TOP_VIEW_FILES := $(PARTITION)/final/views.done
+TOP_VIEW_FILES := $(FINAL_VIEWS)
 endif
 TOP_BACKEND := flow/hcm/setup.tcl flow/hcm/backend.tcl flow/hcm/clock.tcl flow/lib/htree.tcl flow/lib/levels.tcl \
 	flow/lib/balance.tcl flow/lib/report_tree.tcl $(LIBRARY) $(TOP_SDC) $(TOP_VIEW_FILES)

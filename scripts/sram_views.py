@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Run-time copies of the kit's SRAM views."""
+"""Run-time copies of the kit's SRAM views, and antenna gate areas for an abstract LEF.
+
+    sram_views.py OUTPUT_FOLDER       copies of the SRAMs' Liberty and LEF
+    sram_views.py --lef FILE          adds the gate area to FILE's input pins, in place
+"""
 
 import os
 import re
@@ -21,8 +25,9 @@ def liberty_copy(text, name):
     return pattern.sub("", text)
 
 
-# Give every input pin an antenna gate area, which the kit's abstract leaves out, so that the
-# flow's antenna repair protects the nets into the macro
+# Give every input pin an antenna gate area, which the kit's abstract of an SRAM and OpenROAD's
+# abstract of a partition leave out, so that the flow's antenna repair protects the nets into
+# the macro. A pin that already has one is left alone.
 def lef_copy(text, name):
     pins = 0
 
@@ -31,6 +36,8 @@ def lef_copy(text, name):
         pins += 1
         return match.group(0) + f"{match.group(1)}ANTENNAGATEAREA {GATE_AREA} ;\n"
 
+    if "ANTENNAGATEAREA" in text:
+        sys.exit(f"sram: {name} already has antenna gate areas")
     result = re.sub(r"^(\s*)DIRECTION INPUT ;\n", add_area, text, flags=re.M)
     if pins == 0:
         sys.exit(f"sram: no input pins found in {name}")
@@ -39,8 +46,14 @@ def lef_copy(text, name):
 
 
 def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "--lef":
+        with open(sys.argv[2]) as source:
+            lef = lef_copy(source.read(), sys.argv[2])
+        with open(sys.argv[2], "w") as target:
+            target.write(lef)
+        return
     if len(sys.argv) != 2:
-        sys.exit("usage: sram_views.py OUTPUT_FOLDER")
+        sys.exit("usage: sram_views.py OUTPUT_FOLDER | --lef FILE")
     folder = sys.argv[1]
     os.makedirs(folder, exist_ok=True)
     for macro in MACROS:

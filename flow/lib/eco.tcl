@@ -68,9 +68,11 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $edits) && $ro
     }
     # One kind of repair a round: a second repair in the same incremental session stopped on a
     # net that the first had changed (RSZ-0074 on the top, after hold buffers), since its global
-    # route is only rebuilt at the end of the session. Setup goes first.
+    # route is only rebuilt at the end of the session. Setup goes first, without removing buffers:
+    # on the routed top that move crashed repair_timing (signal 11 in stitchTrees), and each
+    # removed buffer would open its nets' wires to the router again.
     if {$setup < $eco_setup_margin} {
-        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
     } elseif {$hold < $eco_hold_margin} {
         repair_timing -hold -hold_margin $eco_hold_margin -verbose
     }
@@ -109,7 +111,10 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $edits) && $ro
     set antenna_round 0
     while {[check_antennas] && $antenna_round < $antenna_rounds} {
         incr antenna_round
-        repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+        # One iteration: on the ECO's detailed routes a second one stopped OpenROAD (signal 11
+        # in makeNetWiresFromGuides on the top), and the router warns that detailed routes
+        # take one (GRT-0121). The rounds repeat it after each routing.
+        repair_antennas $antenna_diode -iterations 1 -ratio_margin 30
         detailed_route -output_drc $build/5_eco.drc.rpt -verbose 1
     }
     filler_placement $fill_cells
