@@ -52,7 +52,11 @@ set route_hold_floor -0.02
 
 # Antennas
 set antenna_diode sky130_fd_sc_hd__diode_2
-set antenna_rounds 3
+# No antenna rounds after detailed routing. Each round's diodes displaced enough cells in the
+# row logic that detailed routing restarted from 5,000 to 10,000 markers and took one to two
+# hours on its last few hundred, mostly on one thread; the nets that still break the rules
+# after global routing's repair stand as a listed miss.
+set antenna_rounds 0
 
 # Fill
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
