@@ -199,8 +199,8 @@ place-top: $(TOP)/3_place.odb
 # Top back end: the H-tree and the register trees, routing, and the final files. Every stage reads
 # the partition's views and reruns when their content changes. By default these are the views of
 # the globally routed partition (TOP_VIEWS=early), so that the top is built while the partition is
-# routed in detail; sign-off and the project's own checks then judge the top with the routed
-# partition's views and extraction. TOP_VIEWS=routed waits for those views instead, and
+# routed in detail; the top's ECO and final stage, sign-off and the project's own checks then judge
+# the top with the routed partition's views and extraction. TOP_VIEWS=routed waits for those views instead, and
 # TOP_VIEWS=placed reads the placed partition's, whose clock has no tree: PARTITION_INSERTION then
 # gives its insertion delay as "slow LEAST MOST fast LEAST MOST" in ns.
 
@@ -219,6 +219,11 @@ endif
 TOP_BACKEND := flow/hcm/setup.tcl flow/hcm/backend.tcl flow/hcm/clock.tcl flow/lib/htree.tcl flow/lib/levels.tcl \
 	flow/lib/balance.tcl flow/lib/report_tree.tcl $(LIBRARY) $(TOP_SDC) $(TOP_VIEW_FILES)
 TOP_RUN := env LEVEL=hcm PARTITION_VIEWS=$(TOP_VIEW_DIR) PARTITION_INSERTION="$(PARTITION_INSERTION)" openroad -no_init -exit
+# The ECO and the final stage time the routed top against the routed partition's views, whichever
+# views the stages before them read, so that their repairs and reports see the partition's clock
+# latency and clock-to-output as sign-off does. The databases carry the partition's LEF from the
+# earlier stages; its pins and obstructions are those of the routed partition's LEF.
+TOP_ROUTED_RUN := env LEVEL=hcm PARTITION_VIEWS=$(PARTITION)/final PARTITION_INSERTION= openroad -no_init -exit
 
 .PHONY: cts-top route-global-top route-top eco-top final-top eco-partition global-route-partition views-early-partition
 
@@ -240,18 +245,19 @@ $(TOP)/stamps/route: $(TOP)/5_1_grt.odb flow/hcm/route.tcl flow/lib/route_report
 $(TOP)/5_route.odb: $(TOP)/stamps/route
 	$(call run,route-top,$(TOP)/route.log,$(TOP_RUN) flow/hcm/route.tcl)
 
-$(TOP)/stamps/eco: $(TOP)/5_route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/hcm/eco.tcl $(TOP_BACKEND) FORCE
+$(TOP)/stamps/eco: $(TOP)/5_route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/hcm/eco.tcl $(TOP_BACKEND) \
+		$(FINAL_VIEWS) FORCE
 	$(stamp)
 
 $(TOP)/5_eco.odb: $(TOP)/stamps/eco
-	$(call run,eco-top,$(TOP)/eco.log,$(TOP_RUN) flow/lib/eco.tcl)
+	$(call run,eco-top,$(TOP)/eco.log,$(TOP_ROUTED_RUN) flow/lib/eco.tcl)
 
 $(TOP)/stamps/final: $(TOP)/5_eco.odb flow/hcm/final.tcl flow/lib/stream_gds.py scripts/layout_picture.py \
-		$(PARTITION)/6_final.gds $(TOP_BACKEND) FORCE
-	$(call stamp,$(PARTITION_INSERTION))
+		$(PARTITION)/6_final.gds $(TOP_BACKEND) $(FINAL_VIEWS) FORCE
+	$(stamp)
 
 $(TOP)/6_final.odb: $(TOP)/stamps/final
-	$(call run,final-top,$(TOP)/final.log,$(TOP_RUN) flow/hcm/final.tcl)
+	$(call run,final-top,$(TOP)/final.log,$(TOP_ROUTED_RUN) flow/hcm/final.tcl)
 
 cts-top: $(TOP)/4_cts.odb
 route-global-top: $(TOP)/5_1_grt.odb

@@ -97,7 +97,8 @@ The sign-off is
 
 It builds the partition to GDS and its routed views, and the top to GDS (its
 clock tree and routing read the globally routed partition's views, so they
-run while the partition is routed in detail), then runs `signoff run` in full
+run while the partition is routed in detail, and its timing ECO and final
+stage the routed partition's), then runs `signoff run` in full
 on `hcm_partition` and then on `hcm` with `--record`, the project's own
 checks (`make own-checks`: flat timing of both levels from their final
 netlists and extraction in both modes, tap arrivals, insertion delay and skew
