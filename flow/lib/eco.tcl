@@ -36,6 +36,16 @@ proc cell_masters {} {
     return $masters
 }
 
+# Pins over their slew and capacitance limits at the slow corner, on the parasitics now read; a
+# level repairs them only where its settings ask for it
+if {![info exists eco_repair_electrical]} { set eco_repair_electrical 0 }
+proc electrical_violations {} {
+    set slew [sta::max_slew_violation_count]
+    set cap [sta::max_capacitance_violation_count]
+    puts "eco: $slew pins over their slew limit and $cap over their capacitance limit at slow"
+    return [expr {$::eco_repair_electrical ? $slew + $cap : 0}]
+}
+
 set_session_corner slow
 set ::clock_tree_built 1
 extract_database $build/5_route.odb before
@@ -44,6 +54,7 @@ read_constraints func
 read_parasitics before
 lassign [worst_slacks] setup hold
 puts [format "eco: routed layout, worst setup %.3f ns at slow, worst hold %.3f ns at fast" $setup $hold]
+set electrical [electrical_violations]
 report_setup eco_before $build/5_eco.before_setup.rpt
 
 # Hand edits that the level asks for on the extracted layout, such as port registers clocked too
@@ -53,7 +64,7 @@ set edits [eco_pending]
 puts "eco: $edits edits pending"
 
 set round 0
-while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $edits) && $round < $eco_rounds} {
+while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical || $edits) && $round < $eco_rounds} {
     incr round
     set before [cell_masters]
 
@@ -73,6 +84,8 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $edits) && $ro
     # removed buffer would open its nets' wires to the router again.
     if {$setup < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+    } elseif {$electrical} {
+        repair_design -slew_margin 10 -cap_margin 10 -verbose
     } elseif {$hold < $eco_hold_margin} {
         repair_timing -hold -hold_margin $eco_hold_margin -verbose
     }
@@ -125,6 +138,7 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $edits) && $ro
     read_parasitics round_$round
     lassign [worst_slacks] setup hold
     puts [format "eco: after round %d, worst setup %.3f ns at slow, worst hold %.3f ns at fast" $round $setup $hold]
+    set electrical [electrical_violations]
     set edits [eco_pending]
     puts "eco: $edits edits pending after round $round"
 }
