@@ -102,8 +102,7 @@ $(PARTITION)/stamps/route: $(PARTITION)/5_1_grt.odb flow/lib/route.tcl $(BACKEND
 $(PARTITION)/5_route.odb: $(PARTITION)/stamps/route
 	$(call run,route-partition,$(PARTITION)/route.log,env LEVEL=hcm_partition openroad -no_init -exit flow/lib/route.tcl)
 
-$(PARTITION)/stamps/eco: $(PARTITION)/5_route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/hcm_partition/eco.tcl flow/lib/port_align.tcl \
-		flow/lib/port_buffers.tcl $(BACKEND) FORCE
+$(PARTITION)/stamps/eco: $(PARTITION)/5_route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/hcm_partition/eco.tcl flow/lib/port_align.tcl $(BACKEND) FORCE
 	$(stamp)
 
 $(PARTITION)/5_eco.odb: $(PARTITION)/stamps/eco
