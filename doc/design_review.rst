@@ -98,7 +98,7 @@ results.
      - The top's tree is balanced to the tap arrival plus the partition's own
        insertion delay.
      - cross-level skew script (``make clock-levels``) and flat hold timing
-       at the fast corner (``make flat-timing``), run S2
+       at the fast corner (``make flat-timing``), runs S2 and S4
    * - R10
      - The row of wire 0 reaches the neighbour one cycle after the neighbour
        has encoded its first group.

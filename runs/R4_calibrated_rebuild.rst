@@ -156,3 +156,81 @@ repairs on the routed layouts were tried in this run and none is in the flow:
 - Top: placing the 535 tie cells that drive partition pins from more than
   20 um again beside the partition's outline at their pins left all of them
   more than 20 um away after legalization.
+
+Sign-off (run S4)
+-----------------
+
+``signoff run`` in full, with ``--record``, on the partition (commit
+102173a, 4 cores; again at 0d88fac, on the same layout, after its pending
+rows were brought up to date) and on the top (commit 0d88fac, 8 cores). The
+partition::
+
+    FAIL  antenna      0 of 1 items passed, 236 s
+            fail nets: 68 nets break an antenna rule: net2737 on met3 at u_run_encoder.more$_DFFE_PN0P_/D (ratio 822.83, at most 400.00), ...
+    OPEN  electrical   8 of 13 items passed, 438 s
+            fail slew/func/ss_100C_1v60: 123 pins over; worst low_out[2]$_DFF_P_/D 2.161 ns (at most 1.5), ...
+            fail capacitance/func/ss_100C_1v60: 9 pins over; worst place3276/X 282.6 fF (at most 198.7), ...
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[2]
+    figures: ... setup_slack_ns=0.45195 hold_slack_ns=0.088323 ...
+    SIGNOFF OPEN hcm_partition (not signed off): 25 passed; open: antenna, electrical; ...
+
+The top::
+
+    OPEN  electrical   12 of 19 items passed, 178 s
+            fail slew/func/ss_100C_1v60: 371 pins over; worst u_partition_0/scan_mode 4.344 ns (at most 0.75), ...
+            fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_out[0], scan_out[5], scan_out[6]
+    OPEN  clocks       14 of 16 items passed, 290 s
+            fail slew/func/tt_025C_1v80: 169.06 ps (at most 150), u_scan.slice_word[6].u_word[24]$_DFF_P_/CLK; 28 of 4758 pins over
+    FAIL  macros       14 of 15 items passed, 346 s
+            fail lef/hcm_partition: 7 differences from the LEF that the layout was made with: the obstructions on nwell, ...
+    figures: ... setup_slack_ns=0.095605 hold_slack_ns=0.029643 ... power_mw=75.74 ...
+    SIGNOFF FAIL hcm (not signed off): 19 passed; failed: macros, grid, routing, antenna, ir, drc, lvs, slack; open: clocks, electrical, levels; ...
+
+Of the top's failed checks, slack, DRC, LVS, antenna, grid, routing and IR
+failed only because their pending rows (from runs S1 and S2) had nothing left
+to fail under them: the H-tree buffer's split supply and short, the merger's
+setup miss of 1.374 ns and the 50 antenna nets are gone. Those rows are
+removed. The one new failure is ``macros``: the top was placed and routed
+with the globally routed partition's abstract, whose obstructions begin at
+x = 4.6 um, while the routed partition's begin at 4.3 um; the top's DRC on
+the merged GDS passes. It is listed in signoff/pending, as are the
+partition's antenna nets and the slew pins of both levels.
+
+The project's own checks (``make -k own-checks``, on the flow's extraction of
+both levels' final netlists) all passed, and each failed on its bad input::
+
+    flat-timing: func slow setup: WNS +0.095 ns, TNS 0.000 ns
+    flat-timing: func fast hold: WNS +0.030 ns, TNS 0.000 ns
+    flat-timing: shift slow setup: WNS +18.041 ns, TNS 0.000 ns
+    flat-timing: shift fast hold: WNS +0.030 ns, TNS 0.000 ns
+    clock-levels: taps at slow: from 2.092 to 2.102 ns, mean 2.098 ns, spread 0.010 ns (limit 0.15)
+    clock-levels: insertion delay at slow: 5.239 ns late, 4.989 ns midway (limit 6.0)
+    clock-levels: both levels at slow: latency 4.313 to 4.989 ns, skew 0.676 ns (limit 0.70)
+    clock-levels: both levels at fast: latency 1.571 to 1.799 ns, skew 0.228 ns (limit 0.70)
+    clock-slew: passed in every session
+    hold-share: hcm_partition (build/hcm_partition/6_final.odb): 205 hold cells, 2052 um2 of 205630 um2 of cells, 1.00% (limit 8.0%)
+    hold-share: hcm (build/hcm/6_final.odb): 68 hold cells, 671 um2 of 341352 um2 of cells, 0.20% (limit 8.0%)
+    utilization: hcm_partition (build/hcm_partition/6_final.odb): 212511 um2 of cells and taps (taps 6882 um2) over a core of 411870 um2, 51.6%, target 50% +/- 3 (48417 fill and decap cells left out)
+    utilization: channel u_partition_0 to u_partition_1: channel 40.00 um (limit 40), facing over 703.80 um
+
+clock-slew passes only because the SDC of each mode sets no clock-path
+transition limit, as the script says; the sign-off's own clock-pin slew at
+typical is the open item above. The worst paths are in
+``hcm_worst_setup.txt``, ``hcm_worst_hold.txt``,
+``hcm_partition_worst_setup.txt`` and ``hcm_partition_worst_hold.txt``;
+the top's worst setup path runs from the bitmap SRAM's read data, so its
+slack is an estimate.
+
+What comes next
+---------------
+
+- Write the partition abstract's obstructions over its whole outline, so that
+  the globally routed and the routed abstracts agree, and build the top on
+  the routed partition's views once the partition routes in an hour.
+- Repair slew before the antenna diodes at the partition, with the diodes'
+  wires in view, and find why the partition's detailed routing restarts from
+  tens of thousands of markers after any change.
+- At the top: buffer scan_mode as a tree before routing (repair_design leaves
+  it alone under case analysis), place the outer partitions' tie cells at
+  their pins, give scan_out[0], [5] and [6] their own buffers, and bring the
+  clock-pin slew at typical under 150 ps.

@@ -199,13 +199,57 @@ corner, see the budgets document).
      - DRC and LVS pass
      - 204,136
      - S1_first_signoff.rst
+   * - R4
+     - e30e687
+     - hcm_partition
+     - routed, ECO (nothing to repair), GDS
+     - +0.449
+     - 0
+     - +0.087
+     - 0
+     - 0 markers, 68 antenna nets
+     - 205,630
+     - R4_calibrated_rebuild.rst
+   * - R4
+     - 0d88fac
+     - hcm
+     - routed, ECO, GDS
+     - +0.095
+     - 0
+     - +0.030
+     - 0
+     - 0 markers, 0 antenna nets
+     - 341,352
+     - R4_calibrated_rebuild.rst
+   * - S4
+     - 102173a, 0d88fac
+     - hcm_partition
+     - full sign-off, OPEN
+     - +0.452
+     - 0
+     - +0.088
+     - 
+     - DRC and LVS pass; 68 antenna nets
+     - 205,630
+     - R4_calibrated_rebuild.rst
+   * - S4
+     - 0d88fac
+     - hcm
+     - full sign-off, FAIL (partition abstract mismatch)
+     - +0.096
+     - 0
+     - +0.030
+     - 
+     - DRC, LVS and antenna pass
+     - 341,352
+     - R4_calibrated_rebuild.rst
 
 The layout pictures are ``hcm_place.png`` and ``hcm_partition_place.png``
 (cell density after detailed placement) and ``hcm_final.png`` and
 ``hcm_partition_final.png`` (after routing; the top's counts its fill cells).
 The worst setup paths after placement are in ``hcm_place_setup.txt`` and
 ``hcm_partition_place_setup.txt``, and the sign-off's worst setup and hold
-paths of run S1 in ``hcm_worst_setup.txt``, ``hcm_worst_hold.txt``,
+paths of run S4 in ``hcm_worst_setup.txt``, ``hcm_worst_hold.txt``,
 ``hcm_partition_worst_setup.txt`` and ``hcm_partition_worst_hold.txt``.
 runs/signoff.csv holds the figures that the last full sign-off of each level
 recorded.

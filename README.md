@@ -14,45 +14,57 @@ cluster with charge-weighted centroids. It is a hierarchical sky130hd block at
 The top after routing, as a map of cell density with the fill cells counted:
 the four partitions in the west column, the hub strip east of them, the three
 bitmap macros in a column and the four charge macros below them and under the
-notch (run R3 in runs/README.rst). The routed partition is in
+notch (run R4 in runs/README.rst). The routed partition is in
 runs/hcm_partition_final.png.
 
 ## Status
 
-Both levels are routed to GDS by `make`, and the full sign-off has run on
-both, in both modes and at the three corners with extracted parasitics (runs
-S1 to S3), so this is a first complete pass. Neither level is signed off: the
-partition's last run is OPEN (port skew and slow-corner slews) and the top's
-fails. Every miss is listed in signoff/pending with its figure, and
-runs/S1_first_signoff.rst gives the cause and the fix of each. The outline is
-2,430 by 2,600 um, which holds the partition at 51% utilization. Each figure
-below names its run (runs/README.rst) and the commit it was made from.
-Figures that rest on the SRAMs' timing are estimates, because the macros have
-typical-only views.
+Both levels are built by `make` from synthesis to a routed database and GDS,
+and the full sign-off has run on both, in both modes and at the three corners
+with extracted parasitics (run S4, on the layouts of run R4). Neither level
+is signed off. The partition's run is OPEN: 68 nets break an antenna rule and
+123 pins are over their slew limit at the slow corner, both listed in
+signoff/pending. The top's run failed on one item that was not yet listed:
+the top was placed and routed with the globally routed partition's abstract,
+whose obstructions start 0.3 um further in than the routed partition's (the
+top's DRC on the merged GDS passes); it is listed now. Its other open items,
+also listed, are 371 slew pins at the slow corner (led by the scan_mode net
+and the outer partitions' tie nets), 28 clock pins at 169 ps at the typical
+corner and the partition's open run. Setup, hold, DRC, LVS, antenna and IR
+drop pass at the top.
+runs/R4_calibrated_rebuild.rst gives the tool's lines, the causes and what
+comes next. The outline is 2,430 by 2,600 um, which holds the partition at
+51.6% utilization. Each figure below names its run (runs/README.rst) and the
+commit it was made from. Figures that rest on the SRAMs' timing are
+estimates, because the macros have typical-only views.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | 12.5 ns, slack >= 0 | extracted: partition +0.065 ns; top -1.374 ns, 367 endpoints in the merger's table search | S1 at 5a42b07, S2 at 476aa42 | partition met; top open |
-| hold at ff_n40C_1v95 and tt_025C_1v80, 50 ps uncertainty | slack >= 0 | partition +0.033 ns; top -0.042 ns (6 endpoints in the merger) | S1, S2 | partition met; top open |
-| APB clock, scan shift | 25 MHz, 20 MHz | timed in both modes at every corner; partition passes both; the top's misses are the same in both modes | S1, S2 | with the top's timing |
-| port delays (hits, points, APB) | 5.0, 6.25, 16 ns | every item of `constrained` passes at both levels | S1, S2 | met |
-| throughput, `bench_cycles_per_slice` | at most 8 | 8.000 (sweep across the sector 8.323, no goal) | S2 at 476aa42 | met |
+| core clock at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | 12.5 ns, slack >= 0 | extracted: partition +0.452 ns; top +0.096 ns, from the bitmap SRAM's read data (estimate); flat across both levels +0.095 ns | S4 at 102173a (partition), 0d88fac (top) | met |
+| hold at ff_n40C_1v95 and tt_025C_1v80, 50 ps uncertainty | slack >= 0 | partition +0.088 ns; top +0.030 ns; flat +0.030 ns | S4 | met |
+| APB clock, scan shift | 25 MHz, 20 MHz | timed in both modes at every corner at both levels; flat shift setup +18.0 ns, hold +0.030 ns | S4 | met |
+| port delays (hits, points, APB) | 5.0, 6.25, 16 ns | every item of `constrained` passes at both levels | S4 | met |
+| throughput, `bench_cycles_per_slice` | at most 8 | 8.000 (sweep across the sector 8.323, no goal) | S4 | met |
 | slice close to window load | at most 13 cycles | 12 (RTL assertion, every bench run) | B1 at e02f046 | met |
-| partition cells (WIRES_PER_CYCLE 8) | about 18,000 planned | 19,616 after synthesis | S1 at 5a42b07 | recorded |
-| top cells | about 17,000 planned | 25,220 after synthesis (25,171 after commit 9707902) | S2 at 476aa42, G1 | recorded, over plan |
-| partition utilization | 50% | 51.2% on the routed partition (45.6% placed) | R2 at 5a42b07, own check in S2 | met |
-| channels between partitions | at most 40 um | 40.0 um | own check in S2 | met |
-| tap arrivals | within 0.15 ns | 0.013 ns at slow, 0.004 ns at fast (flat, extracted) | own check in S2 | met |
-| insertion delay | at most 6.0 ns | 5.249 ns at slow (flat, extracted) | own check in S2 | met |
-| skew across both levels | at most 0.7 ns | 0.661 ns at slow, 0.216 ns at fast (flat, extracted) | own check in S2 | met |
-| clock-pin slew at typical | 150 ps (sign-off) | partition 144 ps; top 174 ps on 18 merger registers | S1, S2 | top open |
-| hold buffers | under 8% of cell area | partition 0.70%, top 0.18% | own check in S2 | met |
-| static IR drop | 3% per rail (2.0% top, 1.0% partition) | partition 0.007%; top not computed (split supply at one H-tree buffer) | S1, S2 | top open |
-| RTL coverage | 90% of lines and of branches | partition runs 100% and 100%; top passes | S1, S2 | met |
-| scan chains | 4 per partition, 8 at the top, no mixed clocks, lockup latches between levels | partition 4 x 889 flops; top 7 on clk (2,685 each, through the partitions' chains behind 16 lockup latches) and 1 on pclk (63); every chain shifts its pattern out unchanged | R3 at 5a42b07 | met |
-| no unknown control output after reset (four-state) | none | none over 345 clk cycles | C2 at 791af6c | met on RTL |
-| mutants | 26 of 30, 14 of 20 caught | top passes; partition 29 of 30 (25 of 30 before its own testbench run) | S2, S3 at 2ca978b | met |
-| any power-up state (gate-level simulation) | every run passes from random starts | top 20 of 20; partition 22 of 22 (0 of 20 before commit 9707902) | S2, S3 at 2ca978b | met |
+| partition cells (WIRES_PER_CYCLE 8) | about 18,000 planned | 19,616 after synthesis | S4 at 102173a | recorded |
+| top cells | about 17,000 planned | 27,300 after synthesis (the merger's register stage added 2,140) | S4 at 0d88fac | recorded, over plan |
+| partition utilization | 50% | 51.6% on the routed partition (47.0% placed) | R4, own check in S4 | met |
+| channels between partitions | at most 40 um | 40.0 um | own check in S4 | met |
+| tap arrivals | within 0.15 ns | 0.010 ns at slow, 0.004 ns at fast (flat, extracted) | own check in S4 | met |
+| insertion delay | at most 6.0 ns | 5.239 ns at slow (latest register, flat, extracted) | own check in S4 | met |
+| skew across both levels | at most 0.7 ns | 0.676 ns at slow, 0.228 ns at fast (flat, extracted) | own check in S4 | met, 24 ps of margin |
+| clock-pin slew at typical | 150 ps (sign-off) | partition passes; top 169 ps on 28 of 4,758 clock pins | S4 | top open |
+| slew and capacitance limits | Liberty and SDC | partition 123 slew pins (2.16 ns for 1.5) and 9 capacitance pins; top 371 slew pins (4.34 ns for 0.75) | S4 | open at both levels |
+| antenna rules | none broken | partition 68 nets (ratio 822.8 for 400 on met3); top 0 | S4 | partition open |
+| DRC and LVS | clean | both levels clean (the top reads the partition as a black box that passed its own run) | S4 | met |
+| hold buffers | under 8% of cell area | partition 1.00%, top 0.20% | own check in S4 | met |
+| static IR drop | 3% per rail (2.0% top, 1.0% partition) | partition 0.007%; top 0.28% (VGND) | S4 | met |
+| RTL coverage | 90% of lines and of branches | top 100% and 99.2%; partition 100% and 100% | S4 | met |
+| scan chains | 4 per partition, 8 at the top, no mixed clocks, lockup latches between levels | every chain of both placed netlists shifts its pattern out unchanged, in CI | CI at b000854 | met |
+| no unknown control output after reset (four-state) | none | none, in CI | CI at b000854 | met on RTL |
+| mutants | 26 of 30, 14 of 20 caught | top 28 of 30 and 19 of 20; partition 29 of 30 and 20 of 20 | S4 | met |
+| any power-up state (gate-level simulation) | every run passes from random starts | both levels pass every test from four starts | S4 | met |
+| power at tt_025C_1v80 on the workload | reported | top 75.7 mW, partition 2.9 mW (SRAM power is an estimate) | S4 | recorded |
 
 ## RTL freeze
 
@@ -104,8 +116,9 @@ checks (`make own-checks`: flat timing of both levels from their final
 netlists and extraction in both modes, tap arrivals, insertion delay and skew
 across the levels, clock-path slew, hold-buffer share, partition utilization
 and channels, each also run on a bad input), and both simulations. Items that
-are not met yet stand in signoff/pending with their figures. On 8 threads the
-partition takes about two hours to route and the top about one.
+are not met yet stand in signoff/pending with their figures. On 7 threads the
+partition's detailed routing takes about 55 minutes and the top's about 75;
+the top's tree and global routing run meanwhile.
 
 ## Layout of the repository
 
