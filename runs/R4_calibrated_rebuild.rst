@@ -192,8 +192,9 @@ to fail under them: the H-tree buffer's split supply and short, the merger's
 setup miss of 1.374 ns and the 50 antenna nets are gone. Those rows are
 removed. The one new failure is ``macros``: the top was placed and routed
 with the globally routed partition's abstract, whose obstructions begin at
-x = 4.6 um, while the routed partition's begin at 4.3 um; the top's DRC on
-the merged GDS passes. It is listed in signoff/pending, as are the
+x = 4.6 um, while the routed partition's begin at 4.3 um, since one of its
+met1 routes leaves the core at x = 4.37 um; the top's DRC on the merged GDS
+passes. It is listed in signoff/pending, as are the
 partition's antenna nets and the slew pins of both levels.
 
 The project's own checks (``make -k own-checks``, on the flow's extraction of
