@@ -195,7 +195,10 @@ with the globally routed partition's abstract, whose obstructions begin at
 x = 4.6 um, while the routed partition's begin at 4.3 um, since one of its
 met1 routes leaves the core at x = 4.37 um; the top's DRC on the merged GDS
 passes. It is listed in signoff/pending, as are the
-partition's antenna nets and the slew pins of both levels.
+partition's antenna nets and the slew pins of both levels. The top's run
+again at commit b000854, with the rows brought up to date, gave::
+
+    SIGNOFF OPEN hcm (not signed off): 26 passed; open: macros, clocks, electrical, levels; not applicable: frozen, rebuilt, faults, record
 
 The project's own checks (``make -k own-checks``, on the flow's extraction of
 both levels' final netlists) all passed, and each failed on its bad input::

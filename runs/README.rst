@@ -233,9 +233,9 @@ corner, see the budgets document).
      - 205,630
      - R4_calibrated_rebuild.rst
    * - S4
-     - 0d88fac
+     - 0d88fac, b000854
      - hcm
-     - full sign-off, FAIL (partition abstract mismatch)
+     - full sign-off, FAIL on the partition abstract's mismatch; OPEN again at b000854 with it listed
      - +0.096
      - 0
      - +0.030

@@ -27,7 +27,8 @@ is signed off. The partition's run is OPEN: 68 nets break an antenna rule and
 signoff/pending. The top's run failed on one item that was not yet listed:
 the top was placed and routed with the globally routed partition's abstract,
 whose obstructions start 0.3 um further in than the routed partition's (the
-top's DRC on the merged GDS passes); it is listed now. Its other open items,
+top's DRC on the merged GDS passes); it is listed now, and the top's run
+again at commit b000854 is OPEN (26 checks passed). Its other open items,
 also listed, are 371 slew pins at the slow corner (led by the scan_mode net
 and the outer partitions' tie nets), 28 clock pins at 169 ps at the typical
 corner and the partition's open run. Setup, hold, DRC, LVS, antenna and IR
