@@ -2,8 +2,11 @@
 """Run-time copies of the kit's SRAM views, and antenna gate areas for an abstract LEF.
 
     sram_views.py OUTPUT_FOLDER       copies of the SRAMs' Liberty and LEF
-    sram_views.py --lef FILE          adds the gate area to FILE's input pins and spreads its
-                                      obstructions over the outline, in place
+    sram_views.py --lef FILE --pins PINS --cells CELL_LEF
+                                      gives FILE's pins the antenna areas of the cells on their
+                                      nets (PINS, written by flow/lib/abstract_pins.tcl, with the
+                                      areas from CELL_LEF) and spreads its obstructions over the
+                                      outline, in place
 """
 
 import os
@@ -64,15 +67,94 @@ def outline_obstructions(text, name):
     return text[: block.start(2)] + body + text[block.end(2) :]
 
 
+# Antenna areas of the kit's cell pins: {(cell, pin): (gate area, diffusion area)}
+def cell_antenna_areas(text):
+    areas = {}
+    cell = pin = None
+    for line in text.splitlines():
+        words = line.split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            cell = words[1]
+        elif len(words) >= 2 and words[0] == "PIN" and cell:
+            pin = words[1]
+            areas[(cell, pin)] = [0.0, 0.0]
+        elif len(words) >= 2 and words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and pin:
+            areas[(cell, pin)][0 if words[0] == "ANTENNAGATEAREA" else 1] += float(words[1])
+        elif len(words) >= 2 and words[0] == "END" and words[1] == pin:
+            pin = None
+    if not areas:
+        sys.exit("sram: no cell pins found in the cell LEF")
+    return areas
+
+
+# Give each pin of a block's abstract the gate and diffusion areas of the cells on its net inside
+# the block. A port whose net reaches no gate and no diffusion keeps the stub gate area, as an
+# SRAM's pins do.
+def port_antenna(text, name, pins_text, areas):
+    ports = {}
+    for line in pins_text.splitlines():
+        words = line.split()
+        if len(words) < 2:
+            sys.exit(f"sram: unparsed line in the port list of {name}: {line!r}")
+        if words[1] == "SUPPLY":
+            if len(words) != 2:
+                sys.exit(f"sram: unparsed line in the port list of {name}: {line!r}")
+            ports[words[0]] = None
+            continue
+        gate = diff = 0.0
+        for term in words[2:]:
+            cell, _, pin = term.rpartition("/")
+            if (cell, pin) not in areas:
+                sys.exit(f"sram: {name}: {term} on port {words[0]} is not in the cell LEF")
+            gate += areas[(cell, pin)][0]
+            diff += areas[(cell, pin)][1]
+        ports[words[0]] = (gate, diff)
+    if "ANTENNAGATEAREA" in text or "ANTENNADIFFAREA" in text:
+        sys.exit(f"sram: {name} already has antenna areas")
+    done = set()
+    stub = 0
+
+    def add_areas(match):
+        nonlocal stub
+        pin = match.group(2)
+        if pin not in ports:
+            sys.exit(f"sram: {name}: pin {pin} is not in the port list")
+        done.add(pin)
+        if ports[pin] is None:
+            return match.group(0)
+        gate, diff = ports[pin]
+        lines = ""
+        if gate == 0.0 and diff == 0.0:
+            stub += 1
+            gate = float(GATE_AREA)
+        if gate > 0.0:
+            lines += f"{match.group(3)}ANTENNAGATEAREA {gate:.6f} ;\n"
+        if diff > 0.0:
+            lines += f"{match.group(3)}ANTENNADIFFAREA {diff:.6f} ;\n"
+        return match.group(0) + lines
+
+    result = re.sub(r"^(\s*)PIN\s+(\S+)\s*\n(\s*)DIRECTION\s+\w+\s*;\n", add_areas, text, flags=re.M)
+    missing = sorted(set(ports) - done)
+    if missing:
+        sys.exit(f"sram: {name}: {len(missing)} ports without a PIN and DIRECTION in the abstract, first {missing[0]}")
+    print(f"sram: {name}: antenna areas from the cells on {len(done)} pins, the stub gate area on {stub}")
+    return result
+
+
 def main():
-    if len(sys.argv) == 3 and sys.argv[1] == "--lef":
+    if len(sys.argv) == 7 and sys.argv[1] == "--lef" and sys.argv[3] == "--pins" and sys.argv[5] == "--cells":
         with open(sys.argv[2]) as source:
-            lef = outline_obstructions(lef_copy(source.read(), sys.argv[2]), sys.argv[2])
+            lef = source.read()
+        with open(sys.argv[4]) as source:
+            pins_text = source.read()
+        with open(sys.argv[6]) as source:
+            areas = cell_antenna_areas(source.read())
+        lef = outline_obstructions(port_antenna(lef, sys.argv[2], pins_text, areas), sys.argv[2])
         with open(sys.argv[2], "w") as target:
             target.write(lef)
         return
     if len(sys.argv) != 2:
-        sys.exit("usage: sram_views.py OUTPUT_FOLDER | --lef FILE")
+        sys.exit("usage: sram_views.py OUTPUT_FOLDER | --lef FILE --pins PINS --cells CELL_LEF")
     folder = sys.argv[1]
     os.makedirs(folder, exist_ok=True)
     for macro in MACROS:

@@ -13,13 +13,15 @@ set insertion_delay_limit 6.0
 
 # Register trees below the H-tree root
 set register_root_buffer sky130_fd_sc_hd__clkbuf_16
-set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+# Leaves are clkbuf_8 at least: behind a clkbuf_4, 100 leaf nets read more than 0.19 ns of
+# clock-pin slew at the slow corner after the tree (run R5)
+set cts_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_cluster_size 16
 set cts_cluster_diameter 60
 set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 # A register whose clock pin reads more than the limit at the slow corner on the placement estimate
-# gets a leaf buffer. Routing added about 12% to that estimate, and the typical corner is about
+# gets a stronger leaf driver (or, below a clock gate, a leaf buffer). Routing added about 12% to that estimate, and the typical corner is about
 # 0.6 of the slow one, so 0.19 ns keeps the 150 ps limit at the typical corner with some room:
 # at 0.25 ns with a clkbuf_4, 28 slice-register pins reached 169 ps after routing.
 set cts_split_buffer sky130_fd_sc_hd__clkbuf_8

@@ -6,6 +6,7 @@ source flow/lib/report_tree.tcl
 source flow/lib/balance.tcl
 source flow/lib/htree.tcl
 source flow/lib/levels.tcl
+source flow/hcm/tree.tcl
 source flow/$level/backend.tcl
 
 open_stage $build/3_place.odb
@@ -65,7 +66,7 @@ set_dont_touch [get_cells [lmap inst [dict values $htree_buffers] { $inst getNam
 set tree_nets [list clk_registers clk_gates pclk_registers]
 foreach iterm $gates { lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName] }
 clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_buffer $cts_leaf_buffer -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 
@@ -76,9 +77,11 @@ hang_on_leaves $srams $register_net $cts_leaf_buffer
 split_mixed_leaves $register_net $cts_leaf_buffer
 split_wide_leaves [[[$block findInst pclk_root] getFirstOutput] getNet] $leaf_span_limit $cts_leaf_buffer
 
-# Registers hung far out on a net of the tree's upper levels get a leaf buffer beside them: 18
-# merger registers reached 174 ps of clock slew at the typical corner after routing
-leaf_buffer_slow_sinks $cts_sink_slew_limit $cts_split_buffer
+# Lockup latches get leaves of their own, and leaves whose registers see a clock-pin slew over the
+# limit get a stronger driver: 28 slice registers reached 169 ps at the typical corner after
+# routing behind a clkbuf_4 (limit 150 ps)
+split_latch_leaves $cts_leaf_buffer
+strengthen_slow_leaves $cts_sink_slew_limit $cts_split_buffer
 estimate_parasitics -placement
 report_clock_tree cts_built $build/4_cts.built.rpt
 
@@ -92,7 +95,7 @@ set target [expr {[dict get $taps slow] + [tcl::mathop::+ {*}[dict get $insertio
 # leaf buffers beside them, ahead of the registers by what the leaves' own cells add.
 set ::balance_skip_pins {*.u_macro/clk1}
 puts [format "clock: target latency %.3f ns at the slow corner" $target]
-balance_to_target $target slow [$block findInst clock_registers_root] [$block findInst clock_gates_root] \
+balance_leaves_to_target $target slow [$block findInst clock_registers_root] [$block findInst clock_gates_root] \
     $balance_cells $balance_tolerance $balance_rounds
 detailed_placement
 estimate_parasitics -placement

@@ -25,9 +25,37 @@ proc violating_pins {report} {
     return [dict keys $pins]
 }
 
+# Guides for a diode's pin: the net keeps the global routes that the route followed, and gains
+# boxes on li1, met1 and met2 over the gcells from its gate to the diode, so that the router joins
+# the diode inside the guides
+proc guide_diode {net gate diode} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set grid [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set a [$gate getBBox]
+    set b [$diode getBBox]
+    set box [list [expr {min([$a xMin], [$b xMin])}] [expr {min([$a yMin], [$b yMin])}] \
+        [expr {max([$a xMax], [$b xMax])}] [expr {max([$a yMax], [$b yMax])}]]
+    # Widen the box to whole gcells
+    lassign $box x0 y0 x1 y1
+    set gx0 0; set gy0 0; set gx1 [lindex $xs end]; set gy1 [lindex $ys end]
+    foreach x $xs { if {$x <= $x0} { set gx0 $x } }
+    foreach x [lreverse $xs] { if {$x >= $x1} { set gx1 $x } }
+    foreach y $ys { if {$y <= $y0} { set gy0 $y } }
+    foreach y [lreverse $ys] { if {$y >= $y1} { set gy1 $y } }
+    if {$gx1 <= $gx0} { set gx1 [expr {$gx0 + [lindex $xs 1] - [lindex $xs 0]}] }
+    if {$gy1 <= $gy0} { set gy1 [expr {$gy0 + [lindex $ys 1] - [lindex $ys 0]}] }
+    foreach name {li1 met1 met2} {
+        set layer [$tech findLayer $name]
+        odb::dbGuide_create $net $layer $layer [odb::Rect x $gx0 $gy0 $gx1 $gy1] 0
+    }
+}
+
 # A diode beside each such gate, on the nearest free sites of its own row or the rows next to it,
 # with a site of room on each side as the placement padding asks. Nothing else moves, so the
-# router goes back only to the nets that gain a diode. repair_antennas, with every other cell
+# router goes back only to the nets that gain a diode, inside their old guides and the diode's. repair_antennas, with every other cell
 # locked, stopped OpenROAD (signal 11 in setDiodeLoc) on this layout.
 proc place_diodes {pins} {
     set block [ord::get_db_block]
@@ -49,8 +77,8 @@ proc place_diodes {pins} {
         set box [$inst getBBox]
         set height [expr {[$box yMax] - [$box yMin]}]
         set place ""
-        foreach shift {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 22 24 26 28 30 35 40 45 50 60 70 80} {
-            foreach rows_away {0 1 -1 2 -2 3 -3 4 -4} {
+        foreach shift {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 22 24 26 28 30 35 40 45 50 60 70 80 100 120 140 160 200} {
+            foreach rows_away {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8} {
                 set dy [expr {$rows_away * $height}]
                 set y [expr {[$box yMin] + $dy}]
                 if {![dict exists $rows $y]} continue
@@ -80,30 +108,31 @@ proc place_diodes {pins} {
             if {[[$diode_iterm getMTerm] getSigType] eq "SIGNAL"} { $diode_iterm connect [$iterm getNet] }
         }
         dict lappend taken $y [list $x [expr {$x + $width}]]
+        guide_diode [$iterm getNet] $inst $diode
     }
     return $count
 }
 
-# Repair what still breaks the antenna rules and route the changed nets again
+# Repair what still breaks the antenna rules and route the changed nets again. The nets that gain
+# a diode lose their wires and keep their guides, with boxes added for the diode; every other net
+# keeps its wires, so the router starts from the routed layout. Global routing is not run again:
+# in a freshly read database it rebuilt every net's guides, and the route then started over
+# (33,936 markers in run R5).
 set round 0
 while {[set violations [check_antennas -report_file $build/5_route_round.antenna.rpt]] && $round < $antenna_rounds} {
     incr round
     set pins [violating_pins $build/5_route_round.antenna.rpt]
-
-    # The nets that gain a diode lose their wires and get new global routes, so that detailed
-    # routing joins the diodes; without new guides it left them open
-    global_route -start_incremental
     set placed [place_diodes $pins]
     set nets {}
     foreach pin $pins {
-        set net [[[ord::get_db_block] findITerm $pin] getNet]
+        set iterm [[ord::get_db_block] findITerm $pin]
+        set net [$iterm getNet]
         dict set nets [$net getName] $net
     }
     foreach net [dict values $nets] {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    global_route -end_incremental
     puts "route: round $round, $violations nets break the antenna rules, diodes beside $placed of their [llength $pins] gates"
     global_connect
     check_placement -verbose
