@@ -9,9 +9,10 @@ source flow/$level/clock.tcl
 set_placement_padding -global -left 1 -right 1
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 
-# Each antenna round routes in short passes of this many router iterations, the nets on the
+# Each antenna round routes in short passes of this many router iterations (through the guides
+# iterations, before the slow stubborn ones), the nets on the
 # remaining markers losing their wires between passes
-set antenna_route_iterations 6
+set antenna_route_iterations 5
 set antenna_route_passes 4
 
 # Gate pins over a ratio in a check_antennas report: the pins whose area ratio on some layer
