@@ -102,13 +102,13 @@ $(PARTITION)/stamps/route: $(PARTITION)/5_1_grt.odb flow/lib/route.tcl $(BACKEND
 $(PARTITION)/5_route_detailed.odb: $(PARTITION)/stamps/route
 	$(call run,route-partition,$(PARTITION)/route.log,env LEVEL=hcm_partition openroad -no_init -exit flow/lib/route.tcl)
 
-$(PARTITION)/stamps/route_antennas: $(PARTITION)/5_route_detailed.odb flow/lib/route_antennas.tcl $(BACKEND) FORCE
+$(PARTITION)/stamps/route_antennas: $(PARTITION)/5_route_detailed.odb flow/lib/route_antennas.tcl flow/lib/guides.tcl $(BACKEND) FORCE
 	$(stamp)
 
 $(PARTITION)/5_route.odb: $(PARTITION)/stamps/route_antennas
 	$(call run,route-antennas-partition,$(PARTITION)/route_antennas.log,env LEVEL=hcm_partition openroad -no_init -exit flow/lib/route_antennas.tcl)
 
-$(PARTITION)/stamps/eco: $(PARTITION)/5_route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/hcm_partition/eco.tcl flow/lib/port_align.tcl $(BACKEND) FORCE
+$(PARTITION)/stamps/eco: $(PARTITION)/5_route.odb flow/lib/eco.tcl flow/lib/guides.tcl flow/lib/extract.tcl flow/hcm_partition/eco.tcl flow/lib/port_align.tcl $(BACKEND) FORCE
 	$(stamp)
 
 $(PARTITION)/5_eco.odb: $(PARTITION)/stamps/eco
@@ -252,7 +252,7 @@ $(TOP)/stamps/route: $(TOP)/5_1_grt.odb flow/hcm/route.tcl flow/lib/route_report
 $(TOP)/5_route.odb: $(TOP)/stamps/route
 	$(call run,route-top,$(TOP)/route.log,$(TOP_RUN) flow/hcm/route.tcl)
 
-$(TOP)/stamps/eco: $(TOP)/5_route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/hcm/eco.tcl $(TOP_BACKEND) \
+$(TOP)/stamps/eco: $(TOP)/5_route.odb flow/lib/eco.tcl flow/lib/guides.tcl flow/lib/extract.tcl flow/hcm/eco.tcl $(TOP_BACKEND) \
 		$(FINAL_VIEWS) FORCE
 	$(stamp)
 

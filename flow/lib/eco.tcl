@@ -2,8 +2,13 @@
 
 source flow/lib/load.tcl
 source flow/lib/report.tcl
+source flow/lib/guides.tcl
 source flow/$level/backend.tcl
 source flow/$level/eco.tcl
+
+# The round's detailed routing runs in short passes (flow/lib/guides.tcl)
+if {![info exists eco_route_iterations]} { set eco_route_iterations 5 }
+if {![info exists eco_route_passes]} { set eco_route_passes 4 }
 
 open_stage $build/5_route.odb
 source flow/$level/clock.tcl
@@ -71,6 +76,7 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical ||
     # Open the routed layout to new cells. The new cells' nets have no parasitics until the
     # round's extraction, so the slacks are taken again after the edits, on pin loads alone there.
     remove_fillers
+    set saved_guides [save_guides]
     global_route -start_incremental
     if {$edits} {
         eco_edits
@@ -118,7 +124,10 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical ||
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental
-    detailed_route -output_drc $build/5_eco.drc.rpt -verbose 1
+    # Only the changed nets keep their new guides (flow/lib/guides.tcl)
+    set restored [restore_guides $saved_guides $nets]
+    puts "eco: round $round, [dict size $nets] nets routed again, $restored keep their guides and wires"
+    set markers [route_in_passes $build/5_eco.drc.rpt $eco_route_iterations $eco_route_passes eco]
 
     # Diodes where the new wires break the antenna rules
     set antenna_round 0

@@ -2,6 +2,7 @@
 
 source flow/lib/load.tcl
 source flow/lib/report.tcl
+source flow/lib/guides.tcl
 source flow/$level/backend.tcl
 
 open_stage $build/5_route_detailed.odb
@@ -10,8 +11,8 @@ set_placement_padding -global -left 1 -right 1
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 
 # Each antenna round routes in short passes of this many router iterations (through the guides
-# iterations, before the slow stubborn ones), the nets on the
-# remaining markers losing their wires between passes
+# iterations, before the slow stubborn ones), the nets on the remaining markers losing their
+# wires between passes (flow/lib/guides.tcl)
 set antenna_route_iterations 5
 set antenna_route_passes 4
 
@@ -29,21 +30,6 @@ proc violating_pins {report} {
     }
     close $stream
     return [dict keys $pins]
-}
-
-# The nets named on the router's markers in its report
-proc marker_nets {report} {
-    set nets {}
-    if {![file exists $report]} { return {} }
-    set stream [open $report]
-    foreach line [split [read $stream] "\n"] {
-        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-        foreach source [split [string trim $sources] " "] {
-            if {[regexp {^net:(.+)$} $source -> name]} { dict set nets $name 1 }
-        }
-    }
-    close $stream
-    return [dict keys $nets]
 }
 
 # Guides for a diode's pin: the net keeps the global routes that the route followed, and gains
@@ -157,36 +143,12 @@ while {[set violations [check_antennas -report_file $build/5_route_round.antenna
     puts "route: round $round, $violations nets break the antenna rules, diodes beside $placed of their [llength $pins] gates"
     global_connect
     check_placement -verbose
-    # The router keeps the wires of the nets that it was not given, so a new route that finds its
-    # guides full stays shorted to them (25 markers through the router's stubborn iterations in a
-    # trial on run R5's layout). A short pass, and then the nets on every remaining marker lose
-    # their wires too and are routed again, for a few passes.
-    set pass 0
-    while 1 {
-        incr pass
-        detailed_route -output_drc $build/5_route.drc.rpt -output_maze $build/5_route.maze.log \
-            -droute_end_iter $antenna_route_iterations -verbose 1
-        set marked [marker_nets $build/5_route.drc.rpt]
-        puts "route: round $round, pass $pass, [llength $marked] nets on the router's markers"
-        if {![llength $marked] || $pass >= $antenna_route_passes} break
-        foreach name $marked {
-            set net [[ord::get_db_block] findNet $name]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        }
-    }
+    set markers [route_in_passes $build/5_route.drc.rpt $antenna_route_iterations $antenna_route_passes route]
 }
 set violations [check_antennas -report_file $build/5_route.antenna.rpt]
 puts "route: $violations nets break the antenna rules"
 
-# Count the router's remaining markers
-set markers 0
-if {$round && [file exists $build/5_route.drc.rpt]} {
-    set stream [open $build/5_route.drc.rpt]
-    foreach line [split [read $stream] "\n"] { if {[string match "violation type:*" $line]} { incr markers } }
-    close $stream
-}
+if {!$round} { set markers 0 }
 puts "route: $markers detailed-routing violations after the antenna rounds"
 
 # Fill the empty sites and connect every supply pin
