@@ -46,6 +46,32 @@ proc restore_guides {saved changed} {
     return $restored
 }
 
+# Gives a net that is to be routed again room beside its old guides: a copy of each guide widened
+# by one gcell on every side, on its own layer, within the die. In its old guides alone the new
+# route of a net beside a new diode found its tracks taken by wires that the router kept.
+proc widen_guides {net} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set grid [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+    set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+    set boxes {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend boxes [list [$guide getLayer] [$guide getViaLayer] \
+            [expr {max([$die xMin], [$box xMin] - $step_x)}] [expr {max([$die yMin], [$box yMin] - $step_y)}] \
+            [expr {min([$die xMax], [$box xMax] + $step_x)}] [expr {min([$die yMax], [$box yMax] + $step_y)}]]
+    }
+    foreach entry $boxes {
+        lassign $entry layer via x0 y0 x1 y1
+        if {$via eq "NULL"} { set via $layer }
+        odb::dbGuide_create $net $layer $via [odb::Rect x $x0 $y0 $x1 $y1] 0
+    }
+    return [llength $boxes]
+}
+
 # The nets named on the router's markers in its report
 proc marker_nets {report} {
     set nets {}
@@ -63,8 +89,9 @@ proc marker_nets {report} {
 
 # Detailed routing in short passes: the router keeps the wires of the nets that it was not given,
 # so a new route that finds its guides full stays shorted to them (25 markers through the
-# router's stubborn iterations in a trial on run R5's partition). After each pass the nets on the
-# remaining markers lose their wires and are routed again. Returns the markers left.
+# router's stubborn iterations in a trial on run R5's partition, and 39 after a second pass that
+# routed the marked nets again in their old guides). After each pass the nets on the remaining
+# markers lose their wires and are routed again in widened guides. Returns the markers left.
 proc route_in_passes {report iterations passes stage} {
     set pass 0
     while 1 {
@@ -78,6 +105,7 @@ proc route_in_passes {report iterations passes stage} {
             if {$net eq "NULL" || [$net isSpecial]} continue
             set wire [$net getWire]
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            widen_guides $net
         }
     }
     set markers 0

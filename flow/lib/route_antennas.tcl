@@ -121,7 +121,8 @@ proc place_diodes {pins} {
 }
 
 # Repair what still breaks the antenna rules and route the changed nets again. The nets that gain
-# a diode lose their wires and keep their guides, with boxes added for the diode; every other net
+# a diode lose their wires and keep their guides, widened by a gcell, with boxes added for the
+# diode; every other net
 # keeps its wires, so the router starts from the routed layout. Global routing is not run again:
 # in a freshly read database it rebuilt every net's guides, and the route then started over
 # (33,936 markers in run R5).
@@ -139,6 +140,7 @@ while {[set violations [check_antennas -report_file $build/5_route_round.antenna
     foreach net [dict values $nets] {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        widen_guides $net
     }
     puts "route: round $round, $violations nets break the antenna rules, diodes beside $placed of their [llength $pins] gates"
     global_connect
