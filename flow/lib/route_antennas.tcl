@@ -62,8 +62,9 @@ proc guide_diode {net gate diode} {
 
 # A diode beside each such gate, on the nearest free sites of its own row or the rows next to it,
 # with a site of room on each side as the placement padding asks. Nothing else moves, so the
-# router goes back only to the nets that gain a diode, inside their old guides and the diode's. repair_antennas, with every other cell
-# locked, stopped OpenROAD (signal 11 in setDiodeLoc) on this layout.
+# router goes back only to the nets that gain a diode, inside their old guides and the diode's.
+# repair_antennas, with every other cell locked, stopped OpenROAD (signal 11 in setDiodeLoc) on
+# the partition's layout; on the top's, its jumpers sent the router back to 21,000 markers.
 proc place_diodes {pins} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::antenna_diode]
@@ -71,10 +72,16 @@ proc place_diodes {pins} {
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     set rows {}
     foreach row [$block getRows] { dict set rows [[$row getBBox] yMin] $row }
+    # Every row that an instance covers, so that a macro's rows are taken too
     set taken {}
+    set row_ys [lsort -integer [dict keys $rows]]
     foreach inst [$block getInsts] {
         set box [$inst getBBox]
-        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+        foreach y $row_ys {
+            if {$y >= [$box yMax]} break
+            if {$y >= [$box yMin]} { dict lappend taken $y [list [$box xMin] [$box xMax]] }
+        }
+        if {![dict exists $rows [$box yMin]]} { dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]] }
     }
     set count 0
     foreach pin $pins {
@@ -130,7 +137,11 @@ set round 0
 while {[set violations [check_antennas -report_file $build/5_route_round.antenna.rpt]] && $round < $antenna_rounds} {
     incr round
     set pins [violating_pins $build/5_route_round.antenna.rpt]
+    # Nets held against repair (the top's H-tree) take diodes too
+    set held {}
+    foreach net [[ord::get_db_block] getNets] { if {[$net isDoNotTouch]} { lappend held $net; $net setDoNotTouch 0 } }
     set placed [place_diodes $pins]
+    foreach net $held { $net setDoNotTouch 1 }
     set nets {}
     foreach pin $pins {
         set iterm [[ord::get_db_block] findITerm $pin]
@@ -157,6 +168,9 @@ puts "route: $markers detailed-routing violations after the antenna rounds"
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
+
+# A level's own checks of the routed layout
+if {[file exists flow/$level/route_checks.tcl]} { source flow/$level/route_checks.tcl }
 
 write_db $build/5_route.odb
 report_utilization route
