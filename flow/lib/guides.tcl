@@ -108,6 +108,12 @@ proc route_in_passes {report iterations passes stage} {
             widen_guides $net
         }
     }
+    # Markers that the passes leave go to the router's full schedule, stubborn iterations and all,
+    # with every other net's wires in place
+    if {[llength $marked]} {
+        puts "$stage: the passes left markers on [llength $marked] nets, routing on with the full schedule"
+        detailed_route -output_drc $report -verbose 1
+    }
     set markers 0
     if {[file exists $report]} {
         set stream [open $report]

@@ -172,6 +172,11 @@ global_connect
 # A level's own checks of the routed layout
 if {[file exists flow/$level/route_checks.tcl]} { source flow/$level/route_checks.tcl }
 
+# A layout with markers left is kept under another name, so that make never takes it as the
+# stage's result
+if {$markers} {
+    write_db $build/5_route_markers.odb
+    error "route: $markers detailed-routing violations, see $build/5_route.drc.rpt; layout in $build/5_route_markers.odb"
+}
 write_db $build/5_route.odb
 report_utilization route
-if {$markers} { error "route: $markers detailed-routing violations, see $build/5_route.drc.rpt" }
