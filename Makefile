@@ -102,11 +102,13 @@ $(PARTITION)/stamps/route: $(PARTITION)/5_1_grt.odb flow/lib/route.tcl $(BACKEND
 $(PARTITION)/5_route_detailed.odb: $(PARTITION)/stamps/route
 	$(call run,route-partition,$(PARTITION)/route.log,env LEVEL=hcm_partition openroad -no_init -exit flow/lib/route.tcl)
 
+# PARTITION_ANTENNA_ROUNDS overrides the partition's antenna rounds after detailed routing (0: none)
+PARTITION_ANTENNA_ROUNDS ?=
 $(PARTITION)/stamps/route_antennas: $(PARTITION)/5_route_detailed.odb flow/lib/route_antennas.tcl flow/lib/guides.tcl $(BACKEND) FORCE
-	$(stamp)
+	$(call stamp,$(PARTITION_ANTENNA_ROUNDS))
 
 $(PARTITION)/5_route.odb: $(PARTITION)/stamps/route_antennas
-	$(call run,route-antennas-partition,$(PARTITION)/route_antennas.log,env LEVEL=hcm_partition openroad -no_init -exit flow/lib/route_antennas.tcl)
+	$(call run,route-antennas-partition,$(PARTITION)/route_antennas.log,env LEVEL=hcm_partition ANTENNA_ROUNDS=$(PARTITION_ANTENNA_ROUNDS) openroad -no_init -exit flow/lib/route_antennas.tcl)
 
 $(PARTITION)/stamps/eco: $(PARTITION)/5_route.odb flow/lib/eco.tcl flow/lib/guides.tcl flow/lib/extract.tcl flow/hcm_partition/eco.tcl flow/lib/port_align.tcl $(BACKEND) FORCE
 	$(stamp)

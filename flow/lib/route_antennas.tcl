@@ -10,6 +10,9 @@ source flow/$level/clock.tcl
 set_placement_padding -global -left 1 -right 1
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 
+# ANTENNA_ROUNDS, when make sets it, overrides the level's number of rounds (0: fill only)
+if {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne ""} { set antenna_rounds $::env(ANTENNA_ROUNDS) }
+
 # Each antenna round routes in short passes of this many router iterations (through the guides
 # iterations, before the slow stubborn ones), the nets on the remaining markers losing their
 # wires between passes (flow/lib/guides.tcl)
