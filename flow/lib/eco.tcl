@@ -129,16 +129,9 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical ||
     puts "eco: round $round, [dict size $nets] nets routed again, $restored keep their guides and wires"
     set markers [route_in_passes $build/5_eco.drc.rpt $eco_route_iterations $eco_route_passes eco]
 
-    # Diodes where the new wires break the antenna rules
-    set antenna_round 0
-    while {[check_antennas] && $antenna_round < $antenna_rounds} {
-        incr antenna_round
-        # One iteration: on the ECO's detailed routes a second one stopped OpenROAD (signal 11
-        # in makeNetWiresFromGuides on the top), and the router warns that detailed routes
-        # take one (GRT-0121). The rounds repeat it after each routing.
-        repair_antennas $antenna_diode -iterations 1 -ratio_margin 30
-        detailed_route -output_drc $build/5_eco.drc.rpt -verbose 1
-    }
+    # No antenna repair here: repair_antennas stopped OpenROAD on the routed partition (signal 11
+    # in setDiodeLoc, run R6), as it had after detailed routing. The round's new wires are short;
+    # the antenna check below and sign-off count what breaks the rules.
     filler_placement $fill_cells
     global_connect
 
