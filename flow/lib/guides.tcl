@@ -87,57 +87,14 @@ proc marker_nets {report} {
     return [dict keys $nets]
 }
 
-# The boxes of the router's markers in its report, in database units: {xmin ymin xmax ymax ...}
-proc marker_boxes {report} {
-    set boxes {}
-    if {![file exists $report]} { return {} }
-    set scale [[ord::get_db_tech] getDbUnitsPerMicron]
-    set stream [open $report]
-    foreach line [split [read $stream] "\n"] {
-        if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} continue
-        lappend boxes [expr {round($x0 * $scale)}] [expr {round($y0 * $scale)}] [expr {round($x1 * $scale)}] [expr {round($y1 * $scale)}]
-    }
-    close $stream
-    return $boxes
-}
-
-# The nets whose guides reach into the gcells around the markers (a gcell on every side of each
-# marker's box), held nets and supplies left out
-proc nets_near_markers {report} {
-    set block [ord::get_db_block]
-    set grid [$block getGCellGrid]
-    set xs [$grid getGridX]
-    set ys [$grid getGridY]
-    set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
-    set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
-    set areas {}
-    foreach {x0 y0 x1 y1} [marker_boxes $report] {
-        lappend areas [expr {$x0 - $step_x}] [expr {$y0 - $step_y}] [expr {$x1 + $step_x}] [expr {$y1 + $step_y}]
-    }
-    set nets {}
-    if {![llength $areas]} { return {} }
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} continue
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            set near 0
-            foreach {x0 y0 x1 y1} $areas {
-                if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} { set near 1; break }
-            }
-            if {$near} { dict set nets [$net getName] 1; break }
-        }
-    }
-    return [dict keys $nets]
-}
-
 # Detailed routing in short passes: the router keeps the wires of the nets that it was not given,
 # so a new route that finds its guides full stays shorted to them (25 markers through the
 # router's stubborn iterations in a trial on run R5's partition, and 39 after a second pass that
-# routed the marked nets again in their old guides, and 20 after two passes in widened guides).
-# After each pass the nets on the remaining markers lose their wires and are routed again in
-# widened guides, and the nets around the markers are routed again in their own. Returns the
-# markers left.
-proc route_in_passes {report iterations passes stage} {
+# routed the marked nets again in their old guides, and 20 after two passes in widened guides;
+# routing the 393 nets around those markers again as well began from 5,917). After each pass the
+# nets on the remaining markers lose their wires and are routed again in widened guides, once
+# the optional command between has seen their names. Returns the markers left.
+proc route_in_passes {report iterations passes stage {between ""}} {
     set pass 0
     while 1 {
         incr pass
@@ -145,6 +102,7 @@ proc route_in_passes {report iterations passes stage} {
         set marked [marker_nets $report]
         puts "$stage: pass $pass, [llength $marked] nets on the router's markers"
         if {![llength $marked] || $pass >= $passes} break
+        if {$between ne ""} { $between $marked }
         foreach name $marked {
             set net [[ord::get_db_block] findNet $name]
             if {$net eq "NULL" || [$net isSpecial]} continue
@@ -152,17 +110,6 @@ proc route_in_passes {report iterations passes stage} {
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
             widen_guides $net
         }
-        # Every other net around the markers is routed again too, in its own guides, so that the
-        # router has the whole neighbourhood to share out
-        set near [nets_near_markers $report]
-        set opened 0
-        foreach name $near {
-            if {$name in $marked} continue
-            set net [[ord::get_db_block] findNet $name]
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr opened }
-        }
-        puts "$stage: pass $pass, $opened more nets around the markers routed again"
     }
     # Markers that the passes leave go to the router's full schedule, stubborn iterations and all,
     # with every other net's wires in place

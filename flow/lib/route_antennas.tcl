@@ -17,7 +17,7 @@ if {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne ""} { set a
 # iterations, before the slow stubborn ones), the nets on the remaining markers losing their
 # wires between passes (flow/lib/guides.tcl)
 set antenna_route_iterations 5
-set antenna_route_passes 4
+set antenna_route_passes 3
 
 # Gate pins over a ratio in a check_antennas report: the pins whose area ratio on some layer
 # exceeds the ratio that the rule requires
@@ -126,14 +126,33 @@ proc place_diodes {pins} {
         }
         dict lappend taken $y [list $x [expr {$x + $width}]]
         guide_diode [$iterm getNet] $inst $diode
+        dict lappend ::round_diodes [[$iterm getNet] getName] [$diode getName]
     }
     return $count
 }
 
+# Between passes: a net that is still on a marker after its first pass loses the diodes that this
+# round gave it, so that it is routed as it was before, in widened guides. The antenna check then
+# names it again. In run R6 a dense neighbourhood of the partition kept one new diode's net
+# shorted through every pass.
+set ::round_diodes {}
+proc drop_stuck_diodes {marked} {
+    set block [ord::get_db_block]
+    set dropped 0
+    foreach name $marked {
+        if {![dict exists $::round_diodes $name]} continue
+        foreach diode [dict get $::round_diodes $name] {
+            set inst [$block findInst $diode]
+            if {$inst ne "NULL"} { odb::dbInst_destroy $inst; incr dropped }
+        }
+        dict unset ::round_diodes $name
+    }
+    puts "route: $dropped diodes taken off again from nets still on markers"
+}
+
 # Repair what still breaks the antenna rules and route the changed nets again. The nets that gain
 # a diode lose their wires and keep their guides, widened by a gcell, with boxes added for the
-# diode; every other net
-# keeps its wires, so the router starts from the routed layout. Global routing is not run again:
+# diode; every other net keeps its wires, so the router starts from the routed layout. Global routing is not run again:
 # in a freshly read database it rebuilt every net's guides, and the route then started over
 # (33,936 markers in run R5).
 set round 0
@@ -159,7 +178,7 @@ while {[set violations [check_antennas -report_file $build/5_route_round.antenna
     puts "route: round $round, $violations nets break the antenna rules, diodes beside $placed of their [llength $pins] gates"
     global_connect
     check_placement -verbose
-    set markers [route_in_passes $build/5_route.drc.rpt $antenna_route_iterations $antenna_route_passes route]
+    set markers [route_in_passes $build/5_route.drc.rpt $antenna_route_iterations $antenna_route_passes route drop_stuck_diodes]
 }
 set violations [check_antennas -report_file $build/5_route.antenna.rpt]
 puts "route: $violations nets break the antenna rules"
