@@ -255,7 +255,7 @@ $(TOP)/5_route_detailed.odb: $(TOP)/stamps/route
 	$(call run,route-top,$(TOP)/route.log,$(TOP_RUN) flow/hcm/route.tcl)
 
 $(TOP)/stamps/route_antennas: $(TOP)/5_route_detailed.odb flow/lib/route_antennas.tcl flow/lib/guides.tcl \
-		flow/hcm/route_checks.tcl flow/lib/htree.tcl $(TOP_BACKEND) FORCE
+		flow/hcm/route_checks.tcl flow/hcm/route_antennas.tcl flow/lib/htree.tcl $(TOP_BACKEND) FORCE
 	$(stamp)
 
 $(TOP)/5_route.odb: $(TOP)/stamps/route_antennas

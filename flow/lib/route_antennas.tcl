@@ -7,7 +7,11 @@ source flow/$level/backend.tcl
 
 open_stage $build/5_route_detailed.odb
 source flow/$level/clock.tcl
-set_placement_padding -global -left 1 -right 1
+# The level's own settings for this stage: the partition is placed with a site of padding on each
+# side of every cell, the top with padding on its tie cells alone
+set route_global_padding 1
+if {[file exists flow/$level/route_antennas.tcl]} { source flow/$level/route_antennas.tcl }
+if {$route_global_padding} { set_placement_padding -global -left 1 -right 1 }
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 
 # ANTENNA_ROUNDS, when make sets it, overrides the level's number of rounds (0: fill only)
@@ -72,44 +76,54 @@ proc place_diodes {pins} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::antenna_diode]
     set width [$master getWidth]
-    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set first_row [lindex [$block getRows] 0]
+    set site_width [[$first_row getSite] getWidth]
+    set height [[$first_row getSite] getHeight]
+    # Rows by their y: a row cut by macros is several segments {xmin xmax orientation}
     set rows {}
-    foreach row [$block getRows] { dict set rows [[$row getBBox] yMin] $row }
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        dict lappend rows [$row_box yMin] [list [$row_box xMin] [$row_box xMax] [$row getOrient]]
+    }
+    set row_ys [lsort -integer [dict keys $rows]]
     # Every row that an instance covers, so that a macro's rows are taken too
     set taken {}
-    set row_ys [lsort -integer [dict keys $rows]]
     foreach inst [$block getInsts] {
         set box [$inst getBBox]
         foreach y $row_ys {
             if {$y >= [$box yMax]} break
-            if {$y >= [$box yMin]} { dict lappend taken $y [list [$box xMin] [$box xMax]] }
+            if {$y + $height > [$box yMin]} { dict lappend taken $y [list [$box xMin] [$box xMax]] }
         }
-        if {![dict exists $rows [$box yMin]]} { dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]] }
     }
     set count 0
     foreach pin $pins {
         set iterm [$block findITerm $pin]
         if {$iterm eq "NULL"} { error "route: no pin $pin" }
         set inst [$iterm getInst]
-        set box [$inst getBBox]
-        set height [expr {[$box yMax] - [$box yMin]}]
+        # Search from the pin itself, which for a macro lies on its edge, and from the row under it
+        set pin_box [$iterm getBBox]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set base [lindex $row_ys 0]
+        foreach y $row_ys { if {$y <= $pin_y} { set base $y } }
         set place ""
         foreach shift {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 22 24 26 28 30 35 40 45 50 60 70 80 100 120 140 160 200} {
             foreach rows_away {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8} {
-                set dy [expr {$rows_away * $height}]
-                set y [expr {[$box yMin] + $dy}]
+                set y [expr {$base + $rows_away * $height}]
                 if {![dict exists $rows $y]} continue
-                set row [dict get $rows $y]
-                set row_box [$row getBBox]
-                foreach x [list [expr {[$box xMax] + (2 + $shift) * $site_width}] [expr {[$box xMin] - $width - (2 + $shift) * $site_width}]] {
-                    if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} continue
-                    set low [expr {$x - 2 * $site_width}]
-                    set high [expr {$x + $width + 2 * $site_width}]
-                    set free 1
-                    foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
-                        if {[lindex $span 0] < $high && [lindex $span 1] > $low} { set free 0; break }
+                foreach want [list [expr {[$pin_box xMax] + (2 + $shift) * $site_width}] [expr {[$pin_box xMin] - $width - (2 + $shift) * $site_width}]] {
+                    foreach segment [dict get $rows $y] {
+                        lassign $segment row_x0 row_x1 orientation
+                        set x [expr {$row_x0 + (($want - $row_x0) / $site_width) * $site_width}]
+                        if {$x < $row_x0 || $x + $width > $row_x1} continue
+                        set low [expr {$x - 2 * $site_width}]
+                        set high [expr {$x + $width + 2 * $site_width}]
+                        set free 1
+                        foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
+                            if {[lindex $span 0] < $high && [lindex $span 1] > $low} { set free 0; break }
+                        }
+                        if {$free} { set place [list $x $y $orientation]; break }
                     }
-                    if {$free} { set place [list $x $y [$row getOrient]]; break }
+                    if {$place ne ""} break
                 }
                 if {$place ne ""} break
             }
