@@ -254,12 +254,14 @@ $(TOP)/stamps/route: $(TOP)/5_1_grt.odb flow/hcm/route.tcl flow/lib/route_report
 $(TOP)/5_route_detailed.odb: $(TOP)/stamps/route
 	$(call run,route-top,$(TOP)/route.log,$(TOP_RUN) flow/hcm/route.tcl)
 
+# TOP_ANTENNA_ROUNDS overrides the top's antenna rounds after detailed routing (0: none)
+TOP_ANTENNA_ROUNDS ?=
 $(TOP)/stamps/route_antennas: $(TOP)/5_route_detailed.odb flow/lib/route_antennas.tcl flow/lib/guides.tcl \
 		flow/hcm/route_checks.tcl flow/hcm/route_antennas.tcl flow/lib/htree.tcl $(TOP_BACKEND) FORCE
-	$(stamp)
+	$(call stamp,$(TOP_ANTENNA_ROUNDS))
 
 $(TOP)/5_route.odb: $(TOP)/stamps/route_antennas
-	$(call run,route-antennas-top,$(TOP)/route_antennas.log,$(TOP_RUN) flow/lib/route_antennas.tcl)
+	$(call run,route-antennas-top,$(TOP)/route_antennas.log,env ANTENNA_ROUNDS=$(TOP_ANTENNA_ROUNDS) $(TOP_RUN) flow/lib/route_antennas.tcl)
 
 $(TOP)/stamps/eco: $(TOP)/5_route.odb flow/lib/eco.tcl flow/lib/guides.tcl flow/lib/extract.tcl flow/hcm/eco.tcl $(TOP_BACKEND) \
 		$(FINAL_VIEWS) FORCE

@@ -167,6 +167,15 @@ equal lengths put each partition's clock pin at the middle of its east edge.
 The top's own registers get a conventional tree from the same root. It is
 balanced to the partitions' registers, that is to the tap arrival plus the
 partition's own insertion delay from its timing view, and not to the taps.
+Its leaves are ``clkbuf_8`` at least; a leaf whose registers read more than
+0.19 ns of clock-pin slew at the slow corner gets a stronger driver rather
+than one more buffer level, so that every register keeps its depth. The
+lockup latches take the clock at its falling edge, which comes earlier
+through the buffers than the flops' rising edge, so they hang on a leaf of
+their own beside the flops' leaf. Balancing then works leaf by leaf, below
+the clock gates as well as on the free tree: each family first gets a common
+delay behind its root until its latest leaf reaches the target, then each
+earlier leaf a delay cell of its own (flow/hcm/tree.tcl).
 ``pclk`` drives only the ``pclk`` side of the APB bridge, through its own small
 tree.
 
@@ -182,7 +191,9 @@ free registers' tree, about 1.7 ns at the slow corner. The flow then puts a
 delay cell in front of each gate whose group arrives more than 0.09 ns before
 the latest group. What remains is the partition's own skew, 0.42 ns at the
 slow corner in run S4, of which 0.19 ns lies between the gated groups' means
-and the rest inside the groups. The partition's insertion delay, about
+and the rest inside the groups; in run R6 it is 0.504 ns after routing,
+against 0.223 ns on the tree's placement estimate, so the estimate does not
+yet predict it. The partition's insertion delay, about
 2.7 ns, is part of the 6.0 ns budget, and its skew is most of the skew across
 both levels.
 
