@@ -3,17 +3,18 @@
 # Repair only what extraction shows below these margins
 set eco_setup_margin 0.02
 set eco_hold_margin 0.03
-# One kind of repair a round (see flow/lib/eco.tcl): setup first, then hold
-set eco_rounds 2
+# One kind of repair a round (see flow/lib/eco.tcl): setup first, then slew and capacitance, then
+# hold
+set eco_rounds 3
 
-# Slew and capacitance are not repaired here (eco_repair_electrical). The routed top has 380 pins
-# over the SDC's 0.75 ns at the slow corner: long nets, the scan_mode net to the partitions and
-# the clock gates' test enables (4.3 ns), which repair_design leaves alone while case analysis
-# holds scan_mode, and the constant link inputs of the outer partitions (up to 2.0 ns), whose tie
-# cells stand beside the partition's outline up to 700 um from the pin. On the routed top,
-# repair_design with scan_mode freed brought the 380 to 95 (the rest mostly those tie nets), but
-# as a second round's repair, after the setup round, it stopped on RSZ-0074 (no global route to a
-# net that the first round's detailed routing had changed).
+# Slew and capacitance are repaired on the routed top: a round now routes only the nets that it
+# changes. Run R6's routed top had 289 pins over their slew limit at the slow corner (worst
+# 1.385 ns for 0.75): long nets into the SRAMs' pins and nets whose global-route diodes lie far
+# from the gate. In run S4 such a round, after the setup round, stopped on RSZ-0074, since every
+# round's global route was then rebuilt for the whole top.
+set eco_repair_electrical 1
+
+# Edits by hand on the routed database, ahead of the repair: see below.
 
 # Leaves that run late after routing. The tree is balanced on the placement estimate; after
 # routing, run R6's top registers came out 0.16 ns later on average than the partitions' (taps
