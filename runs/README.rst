@@ -266,12 +266,56 @@ corner, see the budgets document).
      - 405,555 (global route, 12,465 diodes)
      - R5_closure_rebuild.rst
 
+   * - R6
+     - a6dd8d0
+     - hcm_partition
+     - final; no antenna round after detailed routing (``PARTITION_ANTENNA_ROUNDS=0``); sign-off S6 OPEN (antenna, electrical)
+     - +0.436
+     - 0
+     - +0.033
+     - 0
+     - 0 markers, 67 antenna nets; DRC and LVS pass
+     - 218,957
+     - R6_closure_round.rst
+   * - R6
+     - 4c78dc6 (tree, routing), a4bc018 (ECO)
+     - hcm
+     - final; no antenna round after detailed routing (``TOP_ANTENNA_ROUNDS=0``); sign-off S6 OPEN (antenna, electrical, levels)
+     - +0.153
+     - 0
+     - +0.038
+     - 0
+     - 0 markers, 229 antenna nets; DRC and LVS pass
+     - 351,790
+     - R6_closure_round.rst
+
+   * - S6
+     - a6dd8d0 (layout), 90d3b28 (run)
+     - hcm_partition
+     - full sign-off, OPEN (antenna, electrical)
+     - +0.440
+     - 0
+     - +0.023
+     - 
+     - DRC and LVS pass; 67 antenna nets
+     - 211,800
+     - R6_closure_round.rst
+   * - S6
+     - a4bc018 (layout), 7b73cab (run)
+     - hcm
+     - full sign-off, OPEN (antenna, electrical, levels)
+     - +0.139
+     - 0
+     - +0.034
+     - 
+     - DRC and LVS pass; 229 antenna nets
+     - 351,790
+     - R6_closure_round.rst
+
 The layout pictures are ``hcm_place.png`` and ``hcm_partition_place.png``
 (cell density after detailed placement) and ``hcm_final.png`` and
-``hcm_partition_final.png`` (after routing). The top's final picture is run
-R4's layout drawn by the new picture script, with the logic cells alone; the
-others are the pictures of run R4 as the flow drew them then, with the fill
-cells counted.
+``hcm_partition_final.png`` (after routing). All four are run R6's, drawn with the logic
+cells alone (no fill, tap or diode cells).
 The worst setup paths after placement are in ``hcm_place_setup.txt`` and
 ``hcm_partition_place_setup.txt``, and the sign-off's worst setup and hold
 paths of run S4 in ``hcm_worst_setup.txt``, ``hcm_worst_hold.txt``,

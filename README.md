@@ -11,62 +11,66 @@ cluster with charge-weighted centroids. It is a hierarchical sky130hd block at
 
 ![Top level after routing](runs/hcm_final.png)
 
-The top after routing (run R4): the density of its logic cells, without
+The top after routing (run R6): the density of its logic cells, without
 fill, tap and diode cells, with the four partitions in the west column
 (green), the hub strip east of them, the three bitmap SRAMs in a column and
-the four charge SRAMs below them and under the notch (blue), and the pins in
+the four charge SRAMs beside them and under the notch (blue), and the pins in
 red (inputs) and cyan (outputs). The partition is in
 runs/hcm_partition_final.png.
 
 ## Status
 
-Neither level is signed off. The last full sign-off of both levels is run
-S4, on the layouts of run R4; its figures fill the table below, and its open
-items stand in signoff/pending. Run R5 (runs/R5_closure_rebuild.rst) is the
-first closure round on the findings of that sign-off. It changed the RTL
-once (the low adjacency flag now decides whether an isolated run takes a
-table entry), the partition's floorplan (66 sites wider, taken from the hub),
-its repair and diode planning at global routing, its antenna round after
-detailed routing, the scan outputs' buffers, the buffer tree of `scan_mode`,
-the top's tie cells at the outer partitions' link inputs and the partition's
-abstract. In run R5 the partition was routed with no violation and 67 nets
-over the antenna rules, at 50.9% utilization at global routing, and the
-route of its antenna round was stopped at 3,319 markers, so it has no final
-database yet; the top reached global routing, where its skew across both levels
-(0.927 ns at slow, with the taps 0.24 ns apart before detailed routing) and
-12,465 diodes showed faults of the new leaf rule and of the diode planning
-at the partitions' window pins, and its detailed routing was stopped. Each
-figure below names its run (runs/README.rst) and the commit it was made
-from. Figures that rest on the SRAMs' timing are estimates, because the
-macros have typical-only views.
+Neither level is signed off. Run R6 (runs/R6_closure_round.rst) is the
+second closure round, and run S6 is the sign-off of its layouts. Both levels
+are OPEN, each only on items listed in signoff/pending:
+
+- the partition: 67 nets over the antenna rules, and 25 pins over their slew
+  limit and 3 over their capacitance limit at the slow corner (123 and 9 in
+  run S4); its other 25 checks pass;
+- the top: 229 nets over the antenna rules, 289 pins over their slew limit at
+  the slow corner (371 in run S4, worst 1.385 ns against 4.34 ns), and
+  `levels`, which reads the partition's OPEN run; its other 27 checks pass,
+  among them `clocks` (clock-pin slew at typical) and `macros` (the top is
+  now built on the routed partition's views), which failed in run S4.
+
+Neither level got an antenna round after detailed routing in this run: each
+diode round tried on a routed layout left the router shorted against wires
+that it keeps (the trials are in the run record), so both levels were
+finished with `PARTITION_ANTENNA_ROUNDS=0 TOP_ANTENNA_ROUNDS=0`. The top's
+ECO could not repair slew either (RSZ-0074). The ECO of both levels now
+routes only the nets that it changes, with no marker, where it used to route
+the whole level again. The skew across both levels is 0.558 ns at slow
+(0.676 ns in run S4). Each figure below names its run (runs/README.rst) and
+the commit it was made from. Figures that rest on the SRAMs' timing are
+estimates, because the macros have typical-only views.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | 12.5 ns, slack >= 0 | extracted: partition +0.452 ns; top +0.096 ns, from the bitmap SRAM's read data (estimate); flat across both levels +0.095 ns | S4 at 102173a (partition), 0d88fac (top) | met |
-| hold at ff_n40C_1v95 and tt_025C_1v80, 50 ps uncertainty | slack >= 0 | partition +0.088 ns; top +0.030 ns; flat +0.030 ns | S4 | met |
-| APB clock, scan shift | 25 MHz, 20 MHz | timed in both modes at every corner at both levels; flat shift setup +18.0 ns, hold +0.030 ns | S4 | met |
-| port delays (hits, points, APB) | 5.0, 6.25, 16 ns | every item of `constrained` passes at both levels | S4 | met |
-| throughput, `bench_cycles_per_slice` | at most 8 | 8.000 (sweep across the sector 8.323, no goal) | S4 | met |
+| core clock at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | 12.5 ns, slack >= 0 | extracted: partition +0.440 ns; top +0.153 ns (flow), +0.139 ns (sign-off); flat across both levels +0.153 ns; figures through the SRAMs are estimates | R6 / S6, partition at a6dd8d0, top at a4bc018 | met |
+| hold at ff_n40C_1v95 and tt_025C_1v80, 50 ps uncertainty | slack >= 0 | partition +0.023 ns (sign-off); top +0.038 ns (flow), +0.034 ns (sign-off); flat +0.033 ns | R6 / S6 | met |
+| APB clock, scan shift | 25 MHz, 20 MHz | timed in both modes at every corner at both levels (`slack` passes); flat shift setup +15.984 ns, hold +0.033 ns | R6 / S6 | met |
+| port delays (hits, points, APB) | 5.0, 6.25, 16 ns | every item of `constrained` passes at both levels | S6 | met |
+| throughput, `bench_cycles_per_slice` | at most 8 | 8.000 (sweep across the sector 8.323, no goal) | S6 | met |
 | slice close to window load | at most 13 cycles | 12 (RTL assertion, every bench run) | B1 at e02f046 | met |
 | partition cells (WIRES_PER_CYCLE 8) | about 18,000 planned | 19,616 after synthesis | S4 at 102173a | recorded |
 | top cells | about 17,000 planned | 27,300 after synthesis (the merger's register stage added 2,140); 27,191 with the isolated-run rule | S4 at 0d88fac; R5 at 46876b6 | recorded, over plan |
-| partition utilization | 50% | 51.6% on the routed partition (47.0% placed); 50.9% at global routing on the wider partition (45.4% placed) | R4, own check in S4; R5 at bf58e84 | met |
-| channels between partitions | at most 40 um | 40.0 um | own check in S4 | met |
-| tap arrivals | within 0.15 ns | 0.010 ns at slow, 0.004 ns at fast (flat, extracted) | own check in S4 | met |
-| insertion delay | at most 6.0 ns | 5.239 ns at slow (latest register, flat, extracted) | own check in S4 | met |
-| skew across both levels | at most 0.7 ns | 0.676 ns at slow, 0.228 ns at fast (flat, extracted) | own check in S4 | met, 24 ps of margin |
-| clock-pin slew at typical | 150 ps (sign-off) | partition passes; top 169 ps on 28 of 4,758 clock pins | S4 | top open |
-| slew and capacitance limits | Liberty and SDC | partition 123 slew pins (2.16 ns for 1.5) and 9 capacitance pins; top 371 slew pins (4.34 ns for 0.75) | S4 | open at both levels |
-| antenna rules | none broken | partition 68 nets (ratio 822.8 for 400 on met3); top 0. Run R5's partition: 67 nets after detailed routing, before its antenna round | S4; R5 at 63b0160 | partition open |
-| DRC and LVS | clean | both levels clean (the top reads the partition as a black box that passed its own run) | S4 | met |
-| hold buffers | under 8% of cell area | partition 1.00%, top 0.20% | own check in S4 | met |
-| static IR drop | 3% per rail (2.0% top, 1.0% partition) | partition 0.007%; top 0.28% (VGND) | S4 | met |
-| RTL coverage | 90% of lines and of branches | top 100% and 99.2%; partition 100% and 100% | S4 | met |
+| partition utilization | 50% | 50.9% on the routed partition (45.4% placed), own check | R6 at a6dd8d0 | met |
+| channels between partitions | at most 40 um | 40.0 um, own check | R6 | met |
+| tap arrivals | within 0.15 ns | 0.009 ns at slow (flat, extracted) | own check, R6 | met |
+| insertion delay | at most 6.0 ns | 5.055 ns at slow, midway (5.308 ns to the latest register's late arrival), flat, extracted | own check, R6 | met |
+| skew across both levels | at most 0.7 ns | 0.558 ns at slow, 0.213 ns at fast (flat, extracted); the partition's own skew is 0.504 ns at slow | own check, R6 | met, 142 ps of margin |
+| clock-pin slew at typical | 150 ps (sign-off) | both levels pass `clocks`; worst register clock pin 0.133 ns at typical, 0.216 ns at slow (own check) | S6, R6 | met |
+| slew and capacitance limits | Liberty and SDC | partition 25 slew pins (1.758 ns for 1.5, at diodes) and 3 capacitance pins; top 289 slew pins at slow (1.385 ns for 0.75, mostly SRAM and partition pins at the end of long nets) and 3 at typical | S6 | open at both levels |
+| antenna rules | none broken | partition 67 nets (met3 ratio up to 881.8 for 400); top 229 nets; neither level has an antenna round after detailed routing in run R6 | S6 | open at both levels |
+| DRC and LVS | clean | partition clean; top clean (the top reads the partition as a black box that passed its own run) | S6 | cleanSTATE |
+| hold buffers | under 8% of cell area | partition 0.65% (129 of 138 on the neighbour links), top 0.28% | own check, R6 | met |
+| static IR drop | 3% per rail (2.0% top, 1.0% partition) | partition 0.010%; top 0.27% (VGND; 0.25% VPWR) | S6 | met |
+| RTL coverage | 90% of lines and of branches | top 100% and 99.2%; partition 100% and 100% | S6 | met |
 | scan chains | 4 per partition, 8 at the top, no mixed clocks, lockup latches between levels | every chain of both placed netlists shifts its pattern out unchanged, in CI | CI at b000854 | met |
 | no unknown control output after reset (four-state) | none | none, in CI | CI at b000854 | met on RTL |
 | mutants | 26 of 30, 14 of 20 caught | top 29 of 30 and 19 of 20 (survivors 4 and 90, argued unkillable in runs/B1_bench.rst); partition 30 of 30 and 20 of 20 | CI dry run at 1a5e865 (top); 6b55573 (partition) | met |
-| any power-up state (gate-level simulation) | every run passes from random starts | both levels pass every test from four starts | S4 | met |
-| power at tt_025C_1v80 on the workload | reported | top 75.7 mW, partition 2.9 mW (SRAM power is an estimate) | S4 | recorded |
+| any power-up state (gate-level simulation) | every run passes from random starts | both levels pass `gatesim` | S6 | met |
+| power at tt_025C_1v80 on the workload | reported | top 76.7 mW, partition 2.9 mW (SRAM power is an estimate) | S6 | recorded |
 
 ## RTL freeze
 
@@ -130,8 +134,13 @@ are not met yet stand in signoff/pending with their figures. Every run in
 runs/ from run R5 on was made at `THREADS=8`, make's default, which
 `make signoff` uses; detailed routing depends on the thread count, so a run at
 another count may differ slightly. On 8 threads the partition's detailed
-routing takes about 65 minutes and its antenna round after it about half
-that; the top's takes about 75 minutes.
+routing takes about 61 minutes and the top's about 34. Each level's antenna
+round after detailed routing can be left out with
+`PARTITION_ANTENNA_ROUNDS=0` and `TOP_ANTENNA_ROUNDS=0`; run R6 was finished
+so, since the rounds do not converge yet. `make signoff
+PARTITION_ANTENNA_ROUNDS=0 TOP_ANTENNA_ROUNDS=0` builds that configuration;
+run R6 itself was made stage by stage and not by one such command, and no
+clean-checkout run of it has been made.
 
 ## Hand-off views
 
