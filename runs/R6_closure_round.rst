@@ -290,8 +290,10 @@ item   state after this round
 11     done: all four pictures are run R6's, logic cells only
 12     not done: no placement guide; the path is the top's worst again
        (+0.139 ns, estimate)
-13     done in run R5; a dry run of commit 604a1f5 on a clean clone took
-       712 s at 4 threads
+13     done in run R5; dry runs on clean clones passed in 712 s at 4
+       threads (commit 604a1f5) and in 907 s at 8 threads, beside
+       ``make clock-note`` (commit 97794d9, whose successors change only
+       records)
 =====  ==================================================================
 
 Known weaknesses found in this round
