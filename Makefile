@@ -102,15 +102,19 @@ $(PARTITION)/stamps/route: $(PARTITION)/5_1_grt.odb flow/lib/route.tcl $(BACKEND
 $(PARTITION)/5_route_detailed.odb: $(PARTITION)/stamps/route
 	$(call run,route-partition,$(PARTITION)/route.log,env LEVEL=hcm_partition openroad -no_init -exit flow/lib/route.tcl)
 
+# The antenna rounds on routed databases, each in a session of its own
+ANTENNA_SCRIPTS := flow/lib/antennas.tcl flow/lib/antenna_round.tcl
+
 # PARTITION_ANTENNA_ROUNDS overrides the partition's antenna rounds after detailed routing (0: none)
 PARTITION_ANTENNA_ROUNDS ?=
-$(PARTITION)/stamps/route_antennas: $(PARTITION)/5_route_detailed.odb flow/lib/route_antennas.tcl flow/lib/guides.tcl $(BACKEND) FORCE
+$(PARTITION)/stamps/route_antennas: $(PARTITION)/5_route_detailed.odb flow/lib/route_antennas.tcl flow/hcm_partition/route_antennas.tcl \
+		$(ANTENNA_SCRIPTS) $(BACKEND) FORCE
 	$(call stamp,$(PARTITION_ANTENNA_ROUNDS))
 
 $(PARTITION)/5_route.odb: $(PARTITION)/stamps/route_antennas
 	$(call run,route-antennas-partition,$(PARTITION)/route_antennas.log,env LEVEL=hcm_partition ANTENNA_ROUNDS=$(PARTITION_ANTENNA_ROUNDS) openroad -no_init -exit flow/lib/route_antennas.tcl)
 
-$(PARTITION)/stamps/eco: $(PARTITION)/5_route.odb flow/lib/eco.tcl flow/lib/guides.tcl flow/lib/extract.tcl flow/hcm_partition/eco.tcl flow/lib/port_align.tcl $(BACKEND) FORCE
+$(PARTITION)/stamps/eco: $(PARTITION)/5_route.odb flow/lib/eco.tcl flow/lib/guides.tcl $(ANTENNA_SCRIPTS) flow/hcm_partition/route_antennas.tcl flow/lib/extract.tcl flow/hcm_partition/eco.tcl flow/lib/port_align.tcl $(BACKEND) FORCE
 	$(stamp)
 
 $(PARTITION)/5_eco.odb: $(PARTITION)/stamps/eco
@@ -256,14 +260,14 @@ $(TOP)/5_route_detailed.odb: $(TOP)/stamps/route
 
 # TOP_ANTENNA_ROUNDS overrides the top's antenna rounds after detailed routing (0: none)
 TOP_ANTENNA_ROUNDS ?=
-$(TOP)/stamps/route_antennas: $(TOP)/5_route_detailed.odb flow/lib/route_antennas.tcl flow/lib/guides.tcl \
+$(TOP)/stamps/route_antennas: $(TOP)/5_route_detailed.odb flow/lib/route_antennas.tcl $(ANTENNA_SCRIPTS) \
 		flow/hcm/route_checks.tcl flow/hcm/route_antennas.tcl flow/lib/htree.tcl $(TOP_BACKEND) FORCE
 	$(call stamp,$(TOP_ANTENNA_ROUNDS))
 
 $(TOP)/5_route.odb: $(TOP)/stamps/route_antennas
 	$(call run,route-antennas-top,$(TOP)/route_antennas.log,env ANTENNA_ROUNDS=$(TOP_ANTENNA_ROUNDS) $(TOP_RUN) flow/lib/route_antennas.tcl)
 
-$(TOP)/stamps/eco: $(TOP)/5_route.odb flow/lib/eco.tcl flow/lib/guides.tcl flow/lib/extract.tcl flow/hcm/eco.tcl $(TOP_BACKEND) \
+$(TOP)/stamps/eco: $(TOP)/5_route.odb flow/lib/eco.tcl flow/lib/guides.tcl $(ANTENNA_SCRIPTS) flow/lib/extract.tcl flow/hcm/eco.tcl $(TOP_BACKEND) \
 		$(FINAL_VIEWS) FORCE
 	$(stamp)
 

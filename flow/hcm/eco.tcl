@@ -3,15 +3,15 @@
 # Repair only what extraction shows below these margins
 set eco_setup_margin 0.02
 set eco_hold_margin 0.03
-# One kind of repair a round (see flow/lib/eco.tcl): setup first, then slew and capacitance, then
+# One kind of repair a round (see flow/lib/eco.tcl): slew and capacitance first, then setup, then
 # hold
 set eco_rounds 3
 
-# Slew and capacitance are repaired on the routed top: a round now routes only the nets that it
-# changes. Run R6's routed top had 289 pins over their slew limit at the slow corner (worst
-# 1.385 ns for 0.75): long nets into the SRAMs' pins and nets whose global-route diodes lie far
-# from the gate. In run S4 such a round, after the setup round, stopped on RSZ-0074, since every
-# round's global route was then rebuilt for the whole top.
+# Slew and capacitance are repaired on the routed top. Run R6's routed top had 289 pins over their
+# slew limit at the slow corner (worst 1.385 ns for 0.75): long nets into the SRAMs' pins and nets
+# whose global-route diodes lie far from the gate. Its ECO, with this round after the setup round,
+# stopped on RSZ-0074; the rounds now take their parasitics from extraction and placement, not from
+# the session's global routes (flow/lib/eco.tcl).
 set eco_repair_electrical 1
 
 # Edits by hand on the routed database, ahead of the repair: see below.

@@ -61,6 +61,19 @@ foreach name [htree_net_names clk] { [[ord::get_db_block] findNet $name] setDoNo
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
 foreach name [htree_net_names clk] { [[ord::get_db_block] findNet $name] setDoNotTouch 1 }
 check_placement -verbose
+
+# The diodes load their nets: repair slew and capacitance once more on the routes that they changed,
+# so that the routed top leaves the ECO as little as it can. Run R6's top, without this step, had
+# 289 pins over their slew limit at the slow corner after routing.
+estimate_parasitics -global_routing
+puts "route: [sta::max_slew_violation_count] pins over their slew limit and [sta::max_capacitance_violation_count] over their capacitance limit after the diodes"
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_grt.congestion_diodes.rpt
+estimate_parasitics -global_routing
+puts "route: [sta::max_slew_violation_count] pins over their slew limit and [sta::max_capacitance_violation_count] over their capacitance limit after the repair"
+check_placement -verbose
 set violations [check_antennas -report_file $build/5_1_grt.antenna.rpt]
 puts "route: $violations nets break the antenna rules after global routing"
 

@@ -3,9 +3,11 @@
 # Repair only what extraction shows below these margins
 set eco_setup_margin 0.02
 set eco_hold_margin 0.03
-# One round: on the routed partition a round's detailed routing starts again from tens of
-# thousands of markers, whatever the size of the change
-set eco_rounds 1
+# One kind of repair a round (see flow/lib/eco.tcl): slew and capacitance first, then setup, then
+# hold. A round now routes only the nets that it changes and the wires that its moved cells
+# disturb: on run R6's routed partition, a trial round that resized 8 cells for their slews and
+# delayed 5 port registers began detailed routing at 1,647 markers and ended at none.
+set eco_rounds 3
 
 # Port registers clocked more than the tolerance before the clock's mean on the extracted layout
 # get a delay cell in front of their clock pin (see backend.tcl)
@@ -20,6 +22,6 @@ proc eco_edits {} {
     align_port_registers clk slow $::port_align_skip $::port_align_cells $::port_align_eco_tolerance 0
 }
 
-# Slew and capacitance are not repaired here (eco_repair_electrical). A round that buffered
-# scan_out[2] and ran repair_design on the 123 pins over their slew limit (30 cells) sent detailed
-# routing back to 37,000 markers, and it still had 17,000 after five iterations of 13 minutes.
+# Slew and capacitance are repaired on the routed partition. Run R6's routed partition had 25 pins
+# over their slew limit and 3 over their capacitance limit at the slow corner.
+set eco_repair_electrical 1

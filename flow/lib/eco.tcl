@@ -6,9 +6,9 @@ source flow/lib/guides.tcl
 source flow/$level/backend.tcl
 source flow/$level/eco.tcl
 
-# The round's detailed routing runs in short passes (flow/lib/guides.tcl)
-if {![info exists eco_route_iterations]} { set eco_route_iterations 5 }
-if {![info exists eco_route_passes]} { set eco_route_passes 4 }
+source flow/lib/antennas.tcl
+# Antenna rounds after the repair rounds, each with its own detailed routing
+if {![info exists eco_antenna_rounds]} { set eco_antenna_rounds 2 }
 
 open_stage $build/5_route.odb
 source flow/$level/clock.tcl
@@ -57,6 +57,7 @@ extract_database $build/5_route.odb before
 read_parasitics before
 read_constraints func
 read_parasitics before
+set parasitics_tag before
 lassign [worst_slacks] setup hold
 puts [format "eco: routed layout, worst setup %.3f ns at slow, worst hold %.3f ns at fast" $setup $hold]
 set electrical [electrical_violations]
@@ -76,6 +77,13 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical ||
     # Open the routed layout to new cells. The new cells' nets have no parasitics until the
     # round's extraction, so the slacks are taken again after the edits, on pin loads alone there.
     remove_fillers
+    # The repairs estimate the nets that they change from their placement, and every other net
+    # keeps its extracted parasitics. After a round's global route the resizer took the session's
+    # global routes as its source, and a second round's repair_design stopped on RSZ-0074 (a
+    # route to 1 of the 9 pins of a net, on the top of run R6), since the restored guides are not
+    # the global router's own routes.
+    estimate_parasitics -placement
+    read_parasitics $parasitics_tag
     set saved_guides [save_guides]
     global_route -start_incremental
     if {$edits} {
@@ -85,13 +93,14 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical ||
     }
     # One kind of repair a round: a second repair in the same incremental session stopped on a
     # net that the first had changed (RSZ-0074 on the top, after hold buffers), since its global
-    # route is only rebuilt at the end of the session. Setup goes first, without removing buffers:
-    # on the routed top that move crashed repair_timing (signal 11 in stitchTrees), and each
-    # removed buffer would open its nets' wires to the router again.
-    if {$setup < $eco_setup_margin} {
-        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
-    } elseif {$electrical} {
+    # route is only rebuilt at the end of the session. Slew and capacitance go first, since their
+    # buffers and larger cells change the timing that the later rounds repair. Setup is repaired
+    # without removing buffers: on the routed top that move crashed repair_timing (signal 11 in
+    # stitchTrees), and each removed buffer would open its nets' wires to the router again.
+    if {$electrical} {
         repair_design -slew_margin 10 -cap_margin 10 -verbose
+    } elseif {$setup < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
     } elseif {$hold < $eco_hold_margin} {
         repair_timing -hold -hold_margin $eco_hold_margin -verbose
     }
@@ -127,17 +136,21 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical ||
     # Only the changed nets keep their new guides (flow/lib/guides.tcl)
     set restored [restore_guides $saved_guides $nets]
     puts "eco: round $round, [dict size $nets] nets routed again, $restored keep their guides and wires"
-    set markers [route_in_passes $build/5_eco.drc.rpt $eco_route_iterations $eco_route_passes eco]
+    # The router's full schedule on the routed layout: the cells that moved open the wires of
+    # their neighbours too, and the router mends those. Short passes that took the wires of the
+    # nets left on markers between them began again from hundreds of markers each time.
+    detailed_route -output_drc $build/5_eco.drc.rpt -verbose 1
+    set markers [count_markers $build/5_eco.drc.rpt]
+    puts "eco: round $round, $markers detailed-routing violations"
+    if {$markers} break
 
-    # No antenna repair here: repair_antennas stopped OpenROAD on the routed partition (signal 11
-    # in setDiodeLoc, run R6), as it had after detailed routing. The round's new wires are short;
-    # the antenna check below and sign-off count what breaks the rules.
     filler_placement $fill_cells
     global_connect
 
     write_db $build/5_eco_round.odb
     extract_database $build/5_eco_round.odb round_$round
     read_parasitics round_$round
+    set parasitics_tag round_$round
     lassign [worst_slacks] setup hold
     puts [format "eco: after round %d, worst setup %.3f ns at slow, worst hold %.3f ns at fast" $round $setup $hold]
     set electrical [electrical_violations]
@@ -146,17 +159,21 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical ||
 }
 if {$round == 0} { puts "eco: nothing to repair" }
 
-# Count the router's remaining markers and antennas
-set markers 0
-if {$round && [file exists $build/5_eco.drc.rpt]} {
-    set stream [open $build/5_eco.drc.rpt]
-    foreach line [split [read $stream] "\n"] { if {[string match "violation type:*" $line]} { incr markers } }
-    close $stream
-}
-set antennas [check_antennas -report_file $build/5_eco.antenna.rpt]
-puts "eco: $markers detailed-routing violations, $antennas nets break the antenna rules"
+# Count the router's remaining markers
+if {!$round} { set markers 0 }
+set antennas [check_antennas -report_file $build/5_eco_round.antenna.rpt]
+puts "eco: $markers detailed-routing violations, $antennas nets break the antenna rules before the antenna rounds"
 
-write_db $build/5_eco.odb
 report_utilization eco
 report_setup eco $build/5_eco.timing.rpt
-if {$markers} { error "eco: $markers detailed-routing violations, see $build/5_eco.drc.rpt" }
+if {$markers} {
+    write_db $build/5_eco_markers.odb
+    error "eco: $markers detailed-routing violations, see $build/5_eco.drc.rpt"
+}
+
+# The rounds' new wires can break the antenna rules: antenna rounds as after detailed routing,
+# each in a session of its own (flow/lib/antennas.tcl). The final stage times their result.
+write_db $build/5_eco_repaired.odb
+lassign [antenna_rounds $build/5_eco_repaired.odb $build/5_eco.odb $eco_antenna_rounds eco \
+    $build/eco_antenna_round] antenna_round left markers
+if {$markers} { error "eco: $markers detailed-routing violations in antenna round $antenna_round, see $build/5_eco_round_$antenna_round.drc.rpt" }
