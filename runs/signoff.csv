@@ -16,15 +16,15 @@ hcm,timed_endpoints,25836
 hcm,wire_length_um,2.69547e+06
 hcm_partition,bench_cycles_per_slice,8
 hcm_partition,bench_cycles_per_slice_sweep,8.323
-hcm_partition,cell_area_um2,211801
+hcm_partition,cell_area_um2,212058
 hcm_partition,core_area_um2,429872
 hcm_partition,die_area_um2,443315
 hcm_partition,excepted_endpoints,0
 hcm_partition,exceptions,4
-hcm_partition,hold_slack_ns,0.022642
+hcm_partition,hold_slack_ns,0.020253
 hcm_partition,period_ns,12.5
-hcm_partition,power_mw,2.90505
-hcm_partition,setup_slack_ns,0.439993
+hcm_partition,power_mw,2.90644
+hcm_partition,setup_slack_ns,0.432265
 hcm_partition,synth_cells,19616
 hcm_partition,timed_endpoints,14992
-hcm_partition,wire_length_um,1.42449e+06
+hcm_partition,wire_length_um,1.42682e+06
