@@ -37,8 +37,11 @@ estimate_parasitics -global_routing
 report_setup route_global $build/5_1_grt.global_setup.rpt
 report_hold route_global $build/5_1_grt.global_hold.rpt
 
-# Repair slew, capacitance, setup and hold on the routed estimate
+# Repair slew, capacitance, setup and hold on the routed estimate. A slew margin of 50 (room for
+# the antenna diodes that come after) kept repair_design on its first iteration for more than nine
+# minutes, where 20 takes seconds; the ECO repairs what the diodes and extraction add.
 repair_design -slew_margin 20 -cap_margin 20
+puts "route: [sta::max_slew_violation_count] pins over their slew limit and [sta::max_capacitance_violation_count] over their capacitance limit after the repair"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
@@ -60,19 +63,9 @@ foreach net [[ord::get_db_block] getNets] {
 foreach name [htree_net_names clk] { [[ord::get_db_block] findNet $name] setDoNotTouch 0 }
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
 foreach name [htree_net_names clk] { [[ord::get_db_block] findNet $name] setDoNotTouch 1 }
-check_placement -verbose
-
-# The diodes load their nets: repair slew and capacitance once more on the routes that they changed,
-# so that the routed top leaves the ECO as little as it can. Run R6's top, without this step, had
-# 289 pins over their slew limit at the slow corner after routing.
+# The diodes load their nets
 estimate_parasitics -global_routing
 puts "route: [sta::max_slew_violation_count] pins over their slew limit and [sta::max_capacitance_violation_count] over their capacitance limit after the diodes"
-repair_design -slew_margin 20 -cap_margin 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/5_1_grt.congestion_diodes.rpt
-estimate_parasitics -global_routing
-puts "route: [sta::max_slew_violation_count] pins over their slew limit and [sta::max_capacitance_violation_count] over their capacitance limit after the repair"
 check_placement -verbose
 set violations [check_antennas -report_file $build/5_1_grt.antenna.rpt]
 puts "route: $violations nets break the antenna rules after global routing"
