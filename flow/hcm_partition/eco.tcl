@@ -3,10 +3,10 @@
 # Repair only what extraction shows below these margins
 set eco_setup_margin 0.02
 set eco_hold_margin 0.03
-# One kind of repair a round (see flow/lib/eco.tcl): slew and capacitance first, then setup, then
-# hold. A round now routes only the nets that it changes and the wires that its moved cells
-# disturb: on run R6's routed partition, a trial round that resized 8 cells for their slews and
-# delayed 5 port registers began detailed routing at 1,647 markers and ended at none.
+# Slew, capacitance and setup in a round, hold in a round of its own (see flow/lib/eco.tcl). A
+# round routes only the nets that it changes and the wires that its moved cells disturb: on run
+# R6's routed partition, a trial round that resized 8 cells for their slews and delayed 5 port
+# registers began detailed routing at 1,647 markers and ended at none.
 set eco_rounds 3
 
 # Port registers clocked more than the tolerance before the clock's mean on the extracted layout

@@ -91,15 +91,17 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical ||
         lassign [worst_slacks] setup hold
         puts [format "eco: after the edits, worst setup %.3f ns at slow, worst hold %.3f ns at fast" $setup $hold]
     }
-    # One kind of repair a round: a second repair in the same incremental session stopped on a
-    # net that the first had changed (RSZ-0074 on the top, after hold buffers), since its global
-    # route is only rebuilt at the end of the session. Slew and capacitance go first, since their
-    # buffers and larger cells change the timing that the later rounds repair. Setup is repaired
-    # without removing buffers: on the routed top that move crashed repair_timing (signal 11 in
-    # stitchTrees), and each removed buffer would open its nets' wires to the router again.
-    if {$electrical} {
-        repair_design -slew_margin 10 -cap_margin 10 -verbose
-    } elseif {$setup < $eco_setup_margin} {
+    # Slew and capacitance first, then setup in the same round, since the repair's buffers and
+    # larger cells change the timing; hold in a round of its own. With one kind of repair a round,
+    # run R7's top spent its three rounds on slew (217, 75 and 50 pins) and kept its setup miss
+    # (-0.036 ns); with both in one round, a trial on the same routed top reached +0.171 ns and 61
+    # pins in its first round. Both repairs read the same parasitics (extraction, and placement
+    # for the changed nets), so the second no longer meets the global routes that the first made
+    # stale (RSZ-0074). Setup is repaired without removing buffers: on the routed top that move
+    # crashed repair_timing (signal 11 in stitchTrees), and each removed buffer would open its
+    # nets' wires to the router again.
+    if {$electrical || $setup < $eco_setup_margin} {
+        if {$electrical} { repair_design -slew_margin 10 -cap_margin 10 -verbose }
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
     } elseif {$hold < $eco_hold_margin} {
         repair_timing -hold -hold_margin $eco_hold_margin -verbose
