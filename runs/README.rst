@@ -312,9 +312,43 @@ corner, see the budgets document).
      - 351,790
      - R6_closure_round.rst
 
+   * - R7
+     - a6dd8d0 (through detailed routing), 78344b3 (antenna rounds, ECO, final)
+     - hcm_partition
+     - final; 3 antenna rounds after detailed routing and 2 in the ECO, 0 nets left; sign-off S7 PASS
+     - +0.429
+     - 0
+     - +0.031
+     - 0
+     - 0 markers, 0 antenna nets
+     - 219,215
+     - R7_antennas_and_electrical.rst
+   * - R7
+     - run R6 (placement), 78344b3 (tree, routing, antenna rounds, ECO), a30d24a (global route)
+     - hcm
+     - ECO, third of three rounds still routing when recorded; 233 -> 1 antenna nets in three rounds after detailed routing; no sign-off
+     - -0.035 (after the ECO's second round)
+     - 
+     - +0.030
+     - 0
+     - 0 markers after each finished step; 1 antenna net before the ECO's rounds
+     - 
+     - R7_antennas_and_electrical.rst
+   * - S7
+     - 78344b3 (layout), 566fecf (run)
+     - hcm_partition
+     - full sign-off, SIGNOFF PASS
+     - +0.432
+     - 0
+     - +0.020
+     - 
+     - DRC and LVS pass; no antenna net
+     - 212,058
+     - R7_antennas_and_electrical.rst
 The layout pictures are ``hcm_place.png`` and ``hcm_partition_place.png``
 (cell density after detailed placement) and ``hcm_final.png`` and
-``hcm_partition_final.png`` (after routing). All four are run R6's, drawn with the logic
+``hcm_partition_final.png`` (after routing). The partition's picture after
+routing is run R7's and the other three are run R6's, all drawn with the logic
 cells alone (no fill, tap or diode cells).
 The worst setup paths after placement are in ``hcm_place_setup.txt`` and
 ``hcm_partition_place_setup.txt``, and the sign-off's worst setup and hold

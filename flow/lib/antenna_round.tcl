@@ -2,10 +2,10 @@
 # break the antenna rules, then the router's full schedule. Reads ANTENNA_IN, writes ANTENNA_OUT,
 # and names the diodes that it finds from earlier sessions after ANTENNA_TAG (flow/lib/antennas.tcl).
 #
-# A round has a session of its own because the router keeps its own copy of the design between
-# runs in one session: a second round there, after the first round's diodes had been renamed,
-# stopped on DRT-0297 (an instance that it knew by its old name), and without the renaming the
-# second repair_antennas, counting its names from zero again, would meet the first round's.
+# A round has a session of its own because the router apparently keeps its own copy of the design
+# between runs in one session: a second round there, after the first round's diodes had been
+# renamed, stopped on DRT-0297 (an instance that it knew by its old name). Without the renaming,
+# the second repair_antennas might meet the first round's names; that was not tried.
 
 source flow/lib/load.tcl
 source flow/lib/antennas.tcl

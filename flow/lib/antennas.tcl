@@ -1,10 +1,10 @@
 # Antenna repair on a routed database, shared by the antenna rounds after detailed routing and by
 # the ECO. Each round runs in a session of its own (flow/lib/antenna_round.tcl).
 
-# repair_antennas names its diodes ANTENNA_0, ANTENNA_1 and so on, counting from zero in every
-# session. On a database that already holds its diodes of global routing the new name is taken,
-# the new instance is not made, and OpenROAD stopped (signal 11 in setDiodeLoc, run R6 and a trial
-# on its routed partition). The diodes that are there take a name of their own first: TAG_N.
+# repair_antennas names its diodes ANTENNA_0, ANTENNA_1 and so on. On a database that already held
+# its diodes of global routing under those names, it stopped OpenROAD (signal 11 in setDiodeLoc,
+# from dbInst::getBBox; run R6 and a trial on its routed partition); with those diodes renamed
+# first it ran. The diodes that are there take a name of their own first: antenna_TAG_N.
 proc rename_diodes {tag} {
     set renamed 0
     foreach inst [[ord::get_db_block] getInsts] {

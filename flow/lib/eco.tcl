@@ -78,10 +78,10 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical ||
     # round's extraction, so the slacks are taken again after the edits, on pin loads alone there.
     remove_fillers
     # The repairs estimate the nets that they change from their placement, and every other net
-    # keeps its extracted parasitics. After a round's global route the resizer took the session's
-    # global routes as its source, and a second round's repair_design stopped on RSZ-0074 (a
-    # route to 1 of the 9 pins of a net, on the top of run R6), since the restored guides are not
-    # the global router's own routes.
+    # keeps its extracted parasitics. After a round's global route the resizer apparently took
+    # the session's global routes as its source, and a second round's repair_design stopped on
+    # RSZ-0074 (a route to 1 of the 9 pins of a net, on the top of run R6), since the restored
+    # guides are not the global router's own routes. Run R7's second rounds ran without it.
     estimate_parasitics -placement
     read_parasitics $parasitics_tag
     set saved_guides [save_guides]

@@ -15,54 +15,53 @@ The top after routing (run R6): the density of its logic cells, without
 fill, tap and diode cells, with the four partitions in the west column
 (green), the hub strip east of them, the three bitmap SRAMs in a column and
 the four charge SRAMs beside them and under the notch (blue), and the pins in
-red (inputs) and cyan (outputs). The partition is in
+red (inputs) and cyan (outputs). The partition after routing (run R7) is in
 runs/hcm_partition_final.png.
 
 ## Status
 
-Neither level is signed off. Run R6 (runs/R6_closure_round.rst) is the
-second closure round, and run S6 is the sign-off of its layouts. Both levels
-are OPEN, each only on items listed in signoff/pending:
+The partition is signed off: run R7 (runs/R7_antennas_and_electrical.rst)
+finished it with antenna rounds after detailed routing and an ECO that
+repairs slew and capacitance, and its sign-off S7 gives `SIGNOFF PASS
+hcm_partition` (27 items pass; setup +0.432 ns, hold +0.020 ns). The top is
+not signed off. Run R7 built it again from its clock tree on the new
+partition views; three antenna rounds after detailed routing took it from
+233 nets over the antenna rules to 1, and its ECO, with one kind of repair a
+round, spent its rounds on slew: after two of its three rounds it stood at -0.035 ns
+of setup and 50 pins over their slew limit at the slow corner, and its third
+round was still routing when this was written, so run R7 has no final top. The ECO now repairs
+slew, capacitance and setup in one round (commit b3ebe9c); a trial of that
+on the same routed top reached +0.171 ns and 61 slew pins in its first
+round. The top's sign-off was not run on run R7's layout; its open items in
+signoff/pending are those of run S6 brought up to date by the flow's own
+figures: slew at the slow corner (clock branch nets, the clock gates' test
+enables, APB input ports and nets with diodes, 0.02 to 0.20 ns over) and the
+antenna nets that the ECO leaves.
 
-- the partition: 67 nets over the antenna rules, and 25 pins over their slew
-  limit and 3 over their capacitance limit at the slow corner (123 and 9 in
-  run S4); its other 25 checks pass;
-- the top: 229 nets over the antenna rules, 289 pins over their slew limit at
-  the slow corner (371 in run S4, worst 1.385 ns against 4.34 ns), and
-  `levels`, which reads the partition's OPEN run; its other 27 checks pass,
-  among them `clocks` (clock-pin slew at typical) and `macros` (the top is
-  now built on the routed partition's views), which failed in run S4.
-
-Neither level got an antenna round after detailed routing in this run: each
-diode round tried on a routed layout left the router shorted against wires
-that it keeps (the trials are in the run record), so both levels were
-finished with `PARTITION_ANTENNA_ROUNDS=0 TOP_ANTENNA_ROUNDS=0`. The top's
-ECO could not repair slew either (RSZ-0074). The ECO of both levels now
-routes only the nets that it changes, with no marker, where it used to route
-the whole level again. The skew across both levels is 0.558 ns at slow
-(0.676 ns in run S4). Each figure below names its run (runs/README.rst) and
-the commit it was made from. Figures that rest on the SRAMs' timing are
-estimates, because the macros have typical-only views.
+Run R7 was made stage by stage, not by one `make signoff` on a clean
+checkout. Each figure below names its run (runs/README.rst) and the commit
+it was made from. Figures that rest on the SRAMs' timing are estimates,
+because the macros have typical-only views.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | 12.5 ns, slack >= 0 | extracted: partition +0.440 ns; top +0.153 ns (flow), +0.139 ns (sign-off); flat across both levels +0.153 ns; figures through the SRAMs are estimates | R6 / S6, partition at a6dd8d0, top at a4bc018 | met |
-| hold at ff_n40C_1v95 and tt_025C_1v80, 50 ps uncertainty | slack >= 0 | partition +0.023 ns (sign-off); top +0.038 ns (flow), +0.034 ns (sign-off); flat +0.033 ns | R6 / S6 | met |
+| core clock at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | 12.5 ns, slack >= 0 | partition +0.432 ns (sign-off S7); top of run R6 +0.153 ns (flow), +0.139 ns (sign-off S6), flat across both levels +0.153 ns; top of run R7 -0.035 ns after the ECO's second round (the flow's extraction; no final top, not signed off); figures through the SRAMs are estimates | S7 at 78344b3 (partition); R6 / S6 at a4bc018 (top); R7 at 78344b3 (top) | partition met; top open in run R7 |
+| hold at ff_n40C_1v95 and tt_025C_1v80, 50 ps uncertainty | slack >= 0 | partition +0.020 ns (sign-off S7); top of run R6 +0.034 ns (sign-off S6), flat +0.033 ns; top of run R7 +0.030 ns after the ECO's second round (flow) | S7; R6 / S6; R7 | met |
 | APB clock, scan shift | 25 MHz, 20 MHz | timed in both modes at every corner at both levels (`slack` passes); flat shift setup +15.984 ns, hold +0.033 ns | R6 / S6 | met |
 | port delays (hits, points, APB) | 5.0, 6.25, 16 ns | every item of `constrained` passes at both levels | S6 | met |
 | throughput, `bench_cycles_per_slice` | at most 8 | 8.000 (sweep across the sector 8.323, no goal) | S6 | met |
 | slice close to window load | at most 13 cycles | 12 (RTL assertion, every bench run) | B1 at e02f046 | met |
 | partition cells (WIRES_PER_CYCLE 8) | about 18,000 planned | 19,616 after synthesis | S4 at 102173a | recorded |
 | top cells | about 17,000 planned | 27,300 after synthesis (the merger's register stage added 2,140); 27,191 with the isolated-run rule | S4 at 0d88fac; R5 at 46876b6 | recorded, over plan |
-| partition utilization | 50% | 50.9% on the routed partition (45.4% placed), own check | R6 at a6dd8d0 | met |
+| partition utilization | 50% | 51.0% on the routed partition of run R7 (final stage; 50.9% in run R6 by the own check) | R7 at 78344b3; R6 at a6dd8d0 | met |
 | channels between partitions | at most 40 um | 40.0 um, own check | R6 | met |
 | tap arrivals | within 0.15 ns | 0.009 ns at slow (flat, extracted) | own check, R6 | met |
 | insertion delay | at most 6.0 ns | 5.055 ns at slow, midway (5.308 ns to the latest register's late arrival), flat, extracted | own check, R6 | met |
 | skew across both levels | at most 0.7 ns | 0.558 ns at slow, 0.213 ns at fast (flat, extracted); the partition's own skew is 0.504 ns at slow | own check, R6 | met, 142 ps of margin |
 | clock-pin slew at typical | 150 ps (sign-off) | both levels pass `clocks`; worst register clock pin 0.133 ns at typical, 0.216 ns at slow (own check) | S6, R6 | met |
-| slew and capacitance limits | Liberty and SDC | partition 25 slew pins (1.758 ns for 1.5, at diodes) and 3 capacitance pins; top 289 slew pins at slow (1.385 ns for 0.75, mostly SRAM and partition pins at the end of long nets) and 3 at typical | S6 | open at both levels |
-| antenna rules | none broken | partition 67 nets (met3 ratio up to 881.8 for 400); top 229 nets; neither level has an antenna round after detailed routing in run R6 | S6 | open at both levels |
-| DRC and LVS | clean | partition clean; top clean (the top reads the partition as a black box that passed its own run) | S6 | cleanSTATE |
+| slew and capacitance limits | Liberty and SDC | partition: none over (sign-off S7); top of run R7: 50 pins over their slew limit at slow after the ECO's second round, none over capacitance (the flow's extraction; 217 before the ECO); 289 slew pins in sign-off S6 | S7; R7; S6 | partition met; top open |
+| antenna rules | none broken | partition: none (sign-off S7; 67 nets in S6); top of run R7: 233 nets after detailed routing, 1 after three antenna rounds (flow); the ECO's own antenna rounds had not run; 229 in sign-off S6 | S7; R7; S6 | partition met; top open |
+| DRC and LVS | clean | partition clean (S7); top clean in S6 (the top reads the partition as a black box that passed its own run); the top of run R7 was not signed off | S7, S6 | clean where run |
 | hold buffers | under 8% of cell area | partition 0.65% (129 of 138 on the neighbour links), top 0.28% | own check, R6 | met |
 | static IR drop | 3% per rail (2.0% top, 1.0% partition) | partition 0.010%; top 0.27% (VGND; 0.25% VPWR) | S6 | met |
 | RTL coverage | 90% of lines and of branches | top 100% and 99.2%; partition 100% and 100% | S6 | met |
@@ -134,13 +133,14 @@ are not met yet stand in signoff/pending with their figures. Every run in
 runs/ from run R5 on was made at `THREADS=8`, make's default, which
 `make signoff` uses; detailed routing depends on the thread count, so a run at
 another count may differ slightly. On 8 threads the partition's detailed
-routing takes about 61 minutes and the top's about 34. Each level's antenna
-round after detailed routing can be left out with
-`PARTITION_ANTENNA_ROUNDS=0` and `TOP_ANTENNA_ROUNDS=0`; run R6 was finished
-so, since the rounds do not converge yet. `make signoff
-PARTITION_ANTENNA_ROUNDS=0 TOP_ANTENNA_ROUNDS=0` builds that configuration;
-run R6 itself was made stage by stage and not by one such command, and no
-clean-checkout run of it has been made.
+routing takes about 61 minutes and the top's about 34. After detailed
+routing, and again at the end of the ECO, each level runs antenna rounds
+(diodes by `repair_antennas`, then the router's full schedule, each round in
+an OpenROAD session of its own); `PARTITION_ANTENNA_ROUNDS` and
+`TOP_ANTENNA_ROUNDS` override the number of rounds after detailed routing (0
+leaves them out). Run R7 was made stage by stage from run R6's routed
+partition and placed top, not by one `make signoff`, and no clean-checkout
+run of it has been made.
 
 ## Hand-off views
 
