@@ -182,8 +182,13 @@ session of its own) gave after its first round::
     eco: after round 1, worst setup 0.171 ns at slow, worst hold 0.033 ns at fast
     eco: 61 pins over their slew limit and 0 over their capacitance limit at slow
 
-with no RSZ error and no marker; that change is commit b3ebe9c. Its later
-rounds were still running when this record was written.
+with no RSZ error and no marker; that change is commit b3ebe9c. Its second
+round (23 cells) gave::
+
+    eco: after round 2, worst setup 0.170 ns at slow, worst hold 0.033 ns at fast
+    eco: 39 pins over their slew limit and 0 over their capacitance limit at slow
+
+and its third round was still routing when this record was written.
 
 The slews that remain after the trial's first round were listed by OpenSTA
 at ss_100C_1v60 on its database and extraction (``report_check_types
