@@ -311,7 +311,7 @@ check-floorplan-bad: $(PARTITION)/3_place.odb $(TOP)/3_place.odb
 	@grep -q 'FAIL routing: the database.s top routing layer is met4' $(PARTITION)/check_bad_settings.log \
 		|| { echo "check-floorplan-bad: the check failed for another reason"; cat $(PARTITION)/check_bad_settings.log; exit 1; }
 	@grep '^check: FAIL' $(PARTITION)/check_bad_settings.log
-	@echo "check-floorplan-bad: partition chain entered without a lockup latch, tie net named after a port"
+	@echo "check-floorplan-bad: partition chain entered without a lockup latch, tie net named after a port, cell beside link pins"
 	@env LEVEL=hcm openroad -no_init -exit tests/cases/floorplan_bad_lockup.tcl > $(TOP)/floorplan_bad_lockup.log 2>&1 \
 		|| { tail -5 $(TOP)/floorplan_bad_lockup.log; exit 1; }
 	@if env LEVEL=hcm CHECK_ODB=$(TOP)/floorplan_bad_lockup.odb \
@@ -319,6 +319,7 @@ check-floorplan-bad: $(PARTITION)/3_place.odb $(TOP)/3_place.odb
 		echo "check-floorplan-bad: the check passed a chain without its lockup latch"; exit 1; fi
 	@grep -q 'FAIL scan: chain [0-9] enters u_partition_2/1 without a lockup latch' $(TOP)/check_bad_lockup.log \
 		&& grep -q 'FAIL names: 1 nets carry the name of a port that they are not on, such as .scan_out.0.' $(TOP)/check_bad_lockup.log \
+		&& grep -q 'FAIL keep-out: 1 cells within 20.0 um of the south face of u_partition_1' $(TOP)/check_bad_lockup.log \
 		|| { echo "check-floorplan-bad: the check failed for another reason"; cat $(TOP)/check_bad_lockup.log; exit 1; }
 	@grep '^check: FAIL' $(TOP)/check_bad_lockup.log
 	@echo "check-floorplan-bad: the check failed on all three bad cases, as it must"

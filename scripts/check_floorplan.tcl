@@ -456,11 +456,43 @@ proc face_strip {inst face depth} {
     set y0 [um [$box yMin]]
     set x1 [um [$box xMax]]
     set y1 [um [$box yMax]]
+    # Along the face, the strip spans the face's pins and the depth beyond them on each side
+    set low {}
+    set high {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        set on_face [switch $turned {
+            south { expr {[um [$pin yMin]] <= $y0 + 0.001} }
+            north { expr {[um [$pin yMax]] >= $y1 - 0.001} }
+            west { expr {[um [$pin xMin]] <= $x0 + 0.001} }
+            east { expr {[um [$pin xMax]] >= $x1 - 0.001} }
+        }]
+        if {!$on_face} continue
+        if {$turned in {south north}} {
+            lappend low [um [$pin xMin]]
+            lappend high [um [$pin xMax]]
+        } else {
+            lappend low [um [$pin yMin]]
+            lappend high [um [$pin yMax]]
+        }
+    }
+    if {[llength $low]} {
+        set low [expr {[tcl::mathfunc::min {*}$low] - $depth}]
+        set high [expr {[tcl::mathfunc::max {*}$high] + $depth}]
+        if {$turned in {south north}} {
+            set x0 [expr {max($x0, $low)}]
+            set x1 [expr {min($x1, $high)}]
+        } else {
+            set y0 [expr {max($y0, $low)}]
+            set y1 [expr {min($y1, $high)}]
+        }
+    }
     switch $turned {
-        south { return [list $x0 [expr {$y0 - $depth}] $x1 $y0] }
-        north { return [list $x0 $y1 $x1 [expr {$y1 + $depth}]] }
-        west { return [list [expr {$x0 - $depth}] $y0 $x0 $y1] }
-        east { return [list $x1 $y0 [expr {$x1 + $depth}] $y1] }
+        south { return [list $x0 [expr {[um [$box yMin]] - $depth}] $x1 [um [$box yMin]]] }
+        north { return [list $x0 [um [$box yMax]] $x1 [expr {[um [$box yMax]] + $depth}]] }
+        west { return [list [expr {[um [$box xMin]] - $depth}] $y0 [um [$box xMin]] $y1] }
+        east { return [list [um [$box xMax]] $y0 [expr {[um [$box xMax]] + $depth}] $y1] }
     }
 }
 
@@ -563,7 +595,7 @@ proc check_top {} {
             }
         }
     }
-    passed "keep-out: halos of $::halo um beside every pin face checked"
+    passed "keep-out: halos of $::halo um beside the pins of every pin face checked"
 
     # Pin sides
     set die [$::block getDieArea]

@@ -27,6 +27,12 @@ set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set cts_split_buffer sky130_fd_sc_hd__clkbuf_8
 set cts_sink_slew_limit 0.19
 set leaf_span_limit 150
+# An SRAM clock buffer further than this from the nearest load of the tree net that feeds it gets
+# repeaters on the way, and an input port further than port_span_limit from a load gets a buffer
+# beside it (flow/hcm/tree.tcl). The west edge's port buffers stand in the channel rows, up to
+# about 230 um from their ports, and a net of that length keeps the slew limit.
+set sram_feed_limit 250
+set port_span_limit 300
 
 # Balancing to the partitions' registers. The delays are those of each cell at the slow corner.
 set balance_cells {

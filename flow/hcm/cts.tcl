@@ -74,6 +74,7 @@ set_propagated_clock [all_clocks]
 # own. The pclk registers follow their data across the die, and the tree builder leaves them in
 # wide clusters, which get split.
 hang_on_leaves $srams $register_net $cts_leaf_buffer
+repeat_far_feeds $srams $sram_feed_limit $cts_leaf_buffer
 split_mixed_leaves $register_net $cts_leaf_buffer
 split_wide_leaves [[[$block findInst pclk_root] getFirstOutput] getNet] $leaf_span_limit $cts_leaf_buffer
 
@@ -110,6 +111,9 @@ estimate_parasitics -placement
 report_clock_tree cts_tree $build/4_cts.tree.rpt
 report_setup cts_tree $build/4_cts.tree_setup.rpt
 report_hold cts_tree $build/4_cts.tree_hold.rpt
+
+# Input ports whose buffer stands far from them get one beside them, held against the repairs
+buffer_far_inputs $port_span_limit $kit_port_buffer
 
 # Repair setup at the slow corner, then hold at the fast corner with a margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose

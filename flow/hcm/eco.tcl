@@ -83,3 +83,8 @@ proc eco_edits {} {
         puts [format "eco: %s (%.3f ns at slow) from %s to %s" $name $value $master $shorter]
     }
 }
+
+# repair_design aims this far (percent) under the slew and capacitance limits. Its buffers are
+# placed on placement estimates, and their routes come out longer: with 10, a trial ECO on run
+# R7's routed top left 61 and then 39 pins over the limit after its first two rounds.
+set eco_slew_margin 25

@@ -173,6 +173,96 @@ proc tie_rows {inst face gap} {
 set tie_rows_south [tie_rows [lindex $partitions 0] south 3.0]
 set tie_rows_north [tie_rows [lindex $partitions end] north 3.0]
 
+# Rows along the middle of each channel between partitions, at its west end. The west edge's ports
+# sit in these channels, whose rows the halos had cut: their buffers were legalized at the hub,
+# about 780 um from the ports, and the ports' nets read up to 0.84 ns of slew at the slow corner
+# from the driving cell (limit 0.75). The rows take the ports' buffers beside them, and the
+# channel's soft blockage keeps other logic out. Each row first runs east to the hub's row at its
+# height, so that the grid's rails join its own to the hub's; after the grid is built, the row and
+# its taps are cut back to the halo's width short of the first pin on either face, so that the
+# links keep their routing room, and the rail stays.
+proc channel_rows {bottom band} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set site [[lindex [$block getRows] 0] getSite]
+    set height [$site getHeight]
+    set width [$site getWidth]
+    set core [$block getCoreArea]
+    set y_low [expr {round($bottom * $dbu)}]
+    set y_high [expr {round(($bottom + $::channel) * $dbu)}]
+    # The first pin on the faces that border the channel
+    set first ""
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box yMax] != $y_low && [$box yMin] != $y_high} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set pin [$iterm getBBox]
+            if {([$box yMax] == $y_low && [$pin yMax] >= $y_low) || ([$box yMin] == $y_high && [$pin yMin] <= $y_high)} {
+                if {$first eq "" || [$pin xMin] < $first} { set first [$pin xMin] }
+            }
+        }
+    }
+    if {$first eq ""} { error "floorplan: no pins on the faces of the channel at $bottom um" }
+    set x0 [$core xMin]
+    set sites [expr {($first - round($::halo * $dbu) - $x0) / $width}]
+    set middle [expr {round(($bottom + $::channel / 2.0) * $dbu)}]
+    set y0 [expr {$middle - round($band / 2.0 * $dbu)}]
+    set y1 [expr {$middle + round($band / 2.0 * $dbu)}]
+    set rows {}
+    for {set y [$core yMin]} {$y + $height <= $y1} {incr y $height} {
+        if {$y < $y0} continue
+        set end ""
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {[$row_box yMin] == $y && [$row_box xMin] > $x0 && ($end eq "" || [$row_box xMin] < $end)} {
+                set end [$row_box xMin]
+            }
+        }
+        if {$end eq ""} { error "floorplan: no hub row at y [expr {$y / double($dbu)}] to join the channel rows" }
+        set orientation [expr {(($y - [$core yMin]) / $height) % 2 ? "MX" : "R0"}]
+        set name channel_row_[format %.0f $bottom]_[llength $rows]
+        odb::dbRow_create $block $name $site $x0 $y $orientation HORIZONTAL [expr {($end - $x0) / $width}] $width
+        lappend rows [list $name $sites]
+    }
+    if {[llength $rows] < 2} { error "floorplan: fewer than two rows in the channel at [format %.2f $bottom] um" }
+    puts [format "floorplan: %d rows in the channel at %.2f um, cut back to x %.2f after the grid" [llength $rows] $bottom \
+        [expr {($x0 + $sites * $width) / double($dbu)}]]
+    return $rows
+}
+
+# Cuts each channel row back to its sites, with the taps beyond them
+proc cut_channel_rows {rows} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach entry $rows {
+        lassign $entry name sites
+        set row ""
+        foreach candidate [$block getRows] { if {[$candidate getName] eq $name} { set row $candidate } }
+        if {$row eq ""} { error "floorplan: no row $name" }
+        set box [$row getBBox]
+        set site [$row getSite]
+        set x0 [$box xMin]
+        set y [$box yMin]
+        set orientation [$row getOrient]
+        set width [$row getSpacing]
+        set end [expr {$x0 + $sites * $width}]
+        foreach inst [$block getInsts] {
+            set cell [$inst getBBox]
+            if {[$cell yMin] == $y && [$cell xMax] > $end && [$cell xMin] < [$box xMax]} {
+                odb::dbInst_destroy $inst
+                incr removed
+            }
+        }
+        odb::dbRow_destroy $row
+        odb::dbRow_create $block $name $site $x0 $y $orientation HORIZONTAL $sites $width
+    }
+    puts "floorplan: [llength $rows] channel rows cut back, $removed taps beyond them removed"
+}
+set channel_row_list {}
+foreach bottom $channels { lappend channel_row_list {*}[channel_rows $bottom $channel_row_band] }
+
 # West edge: APB requests in the lowest channel, clocks, resets and scan in the middle one, APB
 # answers in the highest. Hits on the notch's inner edges near its corner, points below the merger.
 lassign [layer_track met3] pitch offset
@@ -301,6 +391,7 @@ add_pdn_connect -grid partitions -layers {met4 met5}
 define_pdn_grid -name srams -macro -cells $sram_masters -halo {2 2 2 2} -grid_over_boundary
 add_pdn_connect -grid srams -layers {met4 met5}
 pdngen
+cut_channel_rows $channel_row_list
 source flow/lib/report.tcl
 check_supplies
 

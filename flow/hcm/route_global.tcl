@@ -40,8 +40,14 @@ report_hold route_global $build/5_1_grt.global_hold.rpt
 # Repair slew, capacitance, setup and hold on the routed estimate. A slew margin of 50 (room for
 # the antenna diodes that come after) kept repair_design on its first iteration for more than nine
 # minutes, where 20 takes seconds; the ECO repairs what the diodes and extraction add.
+# The nets of the inputs under case analysis (scan_mode) are freed for the repair, as at
+# placement: after routing, run R7's scan_mode net to the clock gates' test enables read 0.80 ns.
+foreach port $unbuffered_inputs { unset_case_analysis [get_ports $port] }
 repair_design -slew_margin 20 -cap_margin 20
+# Functional mode holds them low
+foreach port $unbuffered_inputs { set_case_analysis 0 [get_ports $port] }
 puts "route: [sta::max_slew_violation_count] pins over their slew limit and [sta::max_capacitance_violation_count] over their capacitance limit after the repair"
+report_check_types -max_slew -max_capacitance -violators > $build/5_1_grt.electrical_repair.rpt
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
@@ -58,14 +64,16 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-# Diodes where a net breaks the antenna rules. The H-tree's long met4 wires need them too, so the
-# tree is open to this step alone.
-foreach name [htree_net_names clk] { [[ord::get_db_block] findNet $name] setDoNotTouch 0 }
+# Diodes where a net breaks the antenna rules. The H-tree's long met4 wires need them too, and
+# the repair stops on any held net (ODB-0373), so every held net is open to this step alone.
+set held [lmap net [[ord::get_db_block] getNets] { expr {[$net isDoNotTouch] ? $net : [continue]} }]
+foreach net $held { $net setDoNotTouch 0 }
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
-foreach name [htree_net_names clk] { [[ord::get_db_block] findNet $name] setDoNotTouch 1 }
+foreach net $held { $net setDoNotTouch 1 }
 # The diodes load their nets
 estimate_parasitics -global_routing
 puts "route: [sta::max_slew_violation_count] pins over their slew limit and [sta::max_capacitance_violation_count] over their capacitance limit after the diodes"
+report_check_types -max_slew -max_capacitance -violators > $build/5_1_grt.electrical.rpt
 check_placement -verbose
 set violations [check_antennas -report_file $build/5_1_grt.antenna.rpt]
 puts "route: $violations nets break the antenna rules after global routing"

@@ -72,6 +72,8 @@ set macro_orientations {
 
 # Partition column, hub and macro spacing
 set channel 40.0
+# Rows along the middle of each channel, for the west edge's port buffers (flow/hcm/floorplan.tcl)
+set channel_row_band 11.0
 set halo 20.0
 # The hub gave the partition 30.36 um of its first 330 um, so that the bitmap column keeps its
 # place beside the notch

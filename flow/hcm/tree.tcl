@@ -174,3 +174,92 @@ proc balance_leaves_to_target {target corner free_root gates_root cells toleranc
         [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $corner $target]
     return $added
 }
+
+# The SRAMs' clock buffers that hang_on_leaves fed from a tree net far away: a chain of repeaters
+# from that net's nearest load, none further than the limit from the next. After routing, run R7's
+# read-port buffers of three charge macros, about 500 um from the leaves whose net fed them, took
+# that net's slew at the slow corner to 0.80 ns (limit 0.75) at all twelve of its loads, since the
+# stub ran on the lower layers beside the macros.
+proc repeat_far_feeds {srams limit master} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach iterm $srams {
+        set buffer [[$iterm getNet] getFirstOutput]
+        if {$buffer eq "NULL"} { error "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driver" }
+        set input [[$buffer getInst] findITerm A]
+        set parent [$input getNet]
+        lassign [terminal_centre $input] x y
+        set nearest ""
+        set distance 1e9
+        foreach load [$parent getITerms] {
+            if {[$load isOutputSignal] || $load eq $input} continue
+            lassign [terminal_centre $load] lx ly
+            set away [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$away < $distance} { set distance $away; set nearest [list $lx $ly] }
+        }
+        if {$nearest eq "" || $distance <= $limit} continue
+        lassign $nearest nx ny
+        set count [expr {int(ceil($distance / $limit)) - 1}]
+        set feed $parent
+        for {set k 1} {$k <= $count} {incr k} {
+            set fraction [expr {double($k) / ($count + 1)}]
+            set name "clock_feed_[incr added]"
+            place_inst -name $name -cell $master -location [list [expr {$nx + ($x - $nx) * $fraction}] \
+                [expr {$ny + ($y - $ny) * $fraction}]] -status PLACED
+            set repeater [$block findInst $name]
+            [$repeater findITerm A] connect $feed
+            set feed [odb::dbNet_create $block ${name}_clk]
+            $feed setSigType CLOCK
+            [$repeater findITerm X] connect $feed
+        }
+        $input disconnect
+        $input connect $feed
+        puts [format "clock: %s fed through %d repeaters over %.1f um from %s" [[$buffer getInst] getName] $count \
+            $distance [$parent getName]]
+    }
+    return $added
+}
+
+# Input ports whose net runs further than the limit from the port to a load get a buffer beside
+# the port, which the repairs leave in place. At placement every input got its buffer at the port,
+# but placement moves buffers toward their loads: after routing, run R7's apb_addr[6] drove a net
+# 780 um long to a repair buffer, and read 0.80 ns of slew at the slow corner (limit 0.75), which
+# repair_design does not mend on a net that a port drives.
+proc buffer_far_inputs {limit master} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set scale [$block getDbUnitsPerMicron]
+    set margin 5.0
+    set added {}
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isDoNotTouch] || [llength [$net getITerms]] == 0} continue
+        set box [$bterm getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]
+        set far 0.0
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lassign [terminal_centre $iterm] x y
+            set far [expr {max($far, abs($x - $px) + abs($y - $py))}]
+            lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        if {$far <= $limit} continue
+        set x [expr {min(max($px, [$core xMin] / $scale + $margin), [$core xMax] / $scale - $margin)}]
+        set y [expr {min(max($py, [$core yMin] / $scale + $margin), [$core yMax] / $scale - $margin)}]
+        set name "[regsub -all {[][]} [$bterm getName] _]_port"
+        insert_buffer -buffer_cell $master -load_pins $pins -buffer_name $name -location [list $x $y]
+        # The short net from the port is held, so that no repair takes the buffer away or puts
+        # another in front of it (repair_timing stopped on RSZ-3009 where the buffer was held)
+        set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+        [$bterm getNet] setDoNotTouch 1
+        lappend added [format "%s %s %.0f" [$bterm getName] [$buffer getName] $far]
+    }
+    puts "cts: [llength $added] input ports more than $limit um from a load got a buffer beside them: $added"
+    return $added
+}

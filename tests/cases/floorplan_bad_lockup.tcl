@@ -1,4 +1,5 @@
-# Bad floorplan: a partition chain entered without its lockup latch
+# Bad floorplan: a partition chain entered without its lockup latch, a tie net named after a
+# port, and a cell in the halo beside a partition's link pins
 
 # Removes the lockup latch in front of u_partition_2's scan_in[1], so that the chain runs from a
 # top flop straight into the partition, and gives a tie-low net the name of scan_out[0], which
@@ -39,4 +40,20 @@ if {[$port_net getName] eq "scan_out\[0\]"} { $port_net rename "scan_out_0_port"
 $tie rename "scan_out\[0\]"
 if {[$tie getName] ne "scan_out\[0\]"} { error "case: the tie-low net kept its name [$tie getName]" }
 puts "case: renamed the tie-low net $old_name to scan_out\[0\]"
+# A cell of the hub moved into the channel below u_partition_1, 10 um from the middle of its south
+# face's pins, where the links need their routing room
+set partition [$block findInst u_partition_1]
+set xs {}
+foreach iterm [$partition getITerms] {
+    set pin [$iterm getBBox]
+    if {[$pin yMin] <= [[$partition getBBox] yMin]} { lappend xs [$pin xMin] }
+}
+set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+set y [expr {[[$partition getBBox] yMin] - 10 * [$block getDbUnitsPerMicron]}]
+set moved NULL
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $kit_tap_cell && [$inst getPlacementStatus] eq "PLACED"} { set moved $inst; break }
+}
+$moved setLocation $x $y
+puts "case: moved [$moved getName] to ([expr {$x / 1000.0}], [expr {$y / 1000.0}]), below u_partition_1's link pins"
 write_db build/hcm/floorplan_bad_lockup.odb
