@@ -119,12 +119,32 @@ block_macro_channels 100.0
 # in the channels, and a hard blockage leaves the tie cells and taps outside any row for the
 # legalizer's check.
 # The rows keep 3 um from the face: the tap step cuts rows within 2 um of a macro.
+# The site of the rows, with its height and width
+proc row_site {} {
+    set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+    return [list $site [$site getHeight] [$site getWidth]]
+}
+
+# The west end of the nearest row at height y that starts at or east of x, whose rails the rows
+# made here join; what names the rows for the error
+proc hub_row_start {y x what} {
+    set end ""
+    foreach row [[ord::get_db_block] getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] == $y && [$row_box xMin] >= $x && ($end eq "" || [$row_box xMin] < $end)} {
+            set end [$row_box xMin]
+        }
+    }
+    if {$end eq ""} {
+        error "floorplan: no hub row at y [expr {$y / double([[ord::get_db_tech] getDbUnitsPerMicron])}] to join $what"
+    }
+    return $end
+}
+
 proc tie_rows {inst face gap} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set site [[lindex [$block getRows] 0] getSite]
-    set height [$site getHeight]
-    set width [$site getWidth]
+    lassign [row_site] site height width
     set core [$block getCoreArea]
     set box [$inst getBBox]
     set gap [expr {round($gap * $dbu)}]
@@ -150,14 +170,7 @@ proc tie_rows {inst face gap} {
     set rows {}
     for {set y [$core yMin]} {$y + $height <= $y1} {incr y $height} {
         if {$y < $y0} continue
-        set end ""
-        foreach row [$block getRows] {
-            set row_box [$row getBBox]
-            if {[$row_box yMin] == $y && [$row_box xMin] >= [$box xMax] && ($end eq "" || [$row_box xMin] < $end)} {
-                set end [$row_box xMin]
-            }
-        }
-        if {$end eq ""} { error "floorplan: no hub row at y [expr {$y / double($dbu)}] to join the tie rows of [$inst getName]" }
+        set end [hub_row_start $y [$box xMax] "the tie rows of [$inst getName]"]
         set orientation [expr {(($y - [$core yMin]) / $height) % 2 ? "MX" : "R0"}]
         odb::dbRow_create $block tie_row_[$inst getName]_[llength $rows] $site $x0 $y $orientation HORIZONTAL \
             [expr {($end - $x0) / $width}] $width
@@ -184,9 +197,7 @@ set tie_rows_north [tie_rows [lindex $partitions end] north 3.0]
 proc channel_rows {bottom band} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set site [[lindex [$block getRows] 0] getSite]
-    set height [$site getHeight]
-    set width [$site getWidth]
+    lassign [row_site] site height width
     set core [$block getCoreArea]
     set y_low [expr {round($bottom * $dbu)}]
     set y_high [expr {round(($bottom + $::channel) * $dbu)}]
@@ -213,14 +224,7 @@ proc channel_rows {bottom band} {
     set rows {}
     for {set y [$core yMin]} {$y + $height <= $y1} {incr y $height} {
         if {$y < $y0} continue
-        set end ""
-        foreach row [$block getRows] {
-            set row_box [$row getBBox]
-            if {[$row_box yMin] == $y && [$row_box xMin] > $x0 && ($end eq "" || [$row_box xMin] < $end)} {
-                set end [$row_box xMin]
-            }
-        }
-        if {$end eq ""} { error "floorplan: no hub row at y [expr {$y / double($dbu)}] to join the channel rows" }
+        set end [hub_row_start $y [expr {$x0 + 1}] "the channel rows"]
         set orientation [expr {(($y - [$core yMin]) / $height) % 2 ? "MX" : "R0"}]
         set name channel_row_[format %.0f $bottom]_[llength $rows]
         odb::dbRow_create $block $name $site $x0 $y $orientation HORIZONTAL [expr {($end - $x0) / $width}] $width
