@@ -88,3 +88,7 @@ proc eco_edits {} {
 # placed on placement estimates, and their routes come out longer: with 10, a trial ECO on run
 # R7's routed top left 61 and then 39 pins over the limit after its first two rounds.
 set eco_slew_margin 25
+
+# scan_mode's net to the clock gates' test enables is repaired too, freed from case analysis for
+# the repair as at placement: after routing it read 0.80 ns at the slow corner in run R7
+set eco_free_inputs $unbuffered_inputs

@@ -45,6 +45,7 @@ proc cell_masters {} {
 # level repairs them only where its settings ask for it
 if {![info exists eco_repair_electrical]} { set eco_repair_electrical 0 }
 if {![info exists eco_slew_margin]} { set eco_slew_margin 10 }
+if {![info exists eco_free_inputs]} { set eco_free_inputs {} }
 proc electrical_violations {} {
     set slew [sta::max_slew_violation_count]
     set cap [sta::max_capacitance_violation_count]
@@ -102,12 +103,12 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical ||
     # crashed repair_timing (signal 11 in stitchTrees), and each removed buffer would open its
     # nets' wires to the router again.
     if {$electrical || $setup < $eco_setup_margin} {
-        # The inputs under case analysis are freed for the repair, as at placement, and held low
-        # again after it, as in the functional mode
+        # The inputs that the level names are freed from case analysis for the repair, as at
+        # placement, and held low again after it, as in the functional mode
         if {$electrical} {
-            foreach port $unbuffered_inputs { unset_case_analysis [get_ports $port] }
+            foreach port $eco_free_inputs { unset_case_analysis [get_ports $port] }
             repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -verbose
-            foreach port $unbuffered_inputs { set_case_analysis 0 [get_ports $port] }
+            foreach port $eco_free_inputs { set_case_analysis 0 [get_ports $port] }
         }
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
     } elseif {$hold < $eco_hold_margin} {
