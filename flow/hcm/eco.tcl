@@ -3,8 +3,9 @@
 # Repair only what extraction shows below these margins
 set eco_setup_margin 0.02
 set eco_hold_margin 0.03
-# Slew, capacitance and setup in a round, hold in a round of its own (see flow/lib/eco.tcl)
+# Slew, capacitance, setup and hold in every round (see flow/lib/eco.tcl)
 set eco_rounds 4
+set eco_hold_every_round 1
 
 # Slew and capacitance are repaired on the routed top. Run R6's routed top had 289 pins over their
 # slew limit at the slow corner (worst 1.385 ns for 0.75): long nets into the SRAMs' pins and nets

@@ -46,6 +46,7 @@ proc cell_masters {} {
 if {![info exists eco_repair_electrical]} { set eco_repair_electrical 0 }
 if {![info exists eco_slew_margin]} { set eco_slew_margin 10 }
 if {![info exists eco_free_inputs]} { set eco_free_inputs {} }
+if {![info exists eco_hold_every_round]} { set eco_hold_every_round 0 }
 proc electrical_violations {} {
     set slew [sta::max_slew_violation_count]
     set cap [sta::max_capacitance_violation_count]
@@ -93,25 +94,28 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical ||
         lassign [worst_slacks] setup hold
         puts [format "eco: after the edits, worst setup %.3f ns at slow, worst hold %.3f ns at fast" $setup $hold]
     }
-    # Slew and capacitance first, then setup in the same round, since the repair's buffers and
-    # larger cells change the timing; hold in a round of its own. With one kind of repair a round,
-    # run R7's top spent its three rounds on slew (217, 75 and 50 pins) and kept its setup miss
-    # (-0.036 ns); with both in one round, a trial on the same routed top reached +0.171 ns and 61
-    # pins in its first round. Both repairs read the same parasitics (extraction, and placement
-    # for the changed nets), so the second no longer meets the global routes that the first made
-    # stale (RSZ-0074). Setup is repaired without removing buffers: on the routed top that move
-    # crashed repair_timing (signal 11 in stitchTrees), and each removed buffer would open its
-    # nets' wires to the router again.
-    if {$electrical || $setup < $eco_setup_margin} {
-        # The inputs that the level names are freed from case analysis for the repair, as at
-        # placement, and held low again after it, as in the functional mode
-        if {$electrical} {
-            foreach port $eco_free_inputs { unset_case_analysis [get_ports $port] }
-            repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -verbose
-            foreach port $eco_free_inputs { set_case_analysis 0 [get_ports $port] }
-        }
+    # Slew and capacitance first, then setup, in one round, since the repair's buffers and larger
+    # cells change the timing; hold in the same round where the level asks for it
+    # (eco_hold_every_round), else in a round of its own. With one kind of repair a
+    # round, run R7's top spent its three rounds on slew (217, 75 and 50 pins) and kept its setup
+    # miss (-0.036 ns); with both in one round, a trial on the same routed top reached +0.171 ns
+    # and 61 pins in its first round. A round of its own for hold is never reached while slew is
+    # left to repair: run R8's routed top began at -0.023 ns of hold with 189 slew pins.
+    # The repairs read the same parasitics (extraction, and placement for the changed nets), so a
+    # later one no longer meets the global routes that an earlier one made stale (RSZ-0074).
+    # Setup is repaired without removing buffers: on the routed top that move crashed
+    # repair_timing (signal 11 in stitchTrees), and each removed buffer would open its nets'
+    # wires to the router again.
+    if {$electrical} {
+        foreach port $eco_free_inputs { unset_case_analysis [get_ports $port] }
+        repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -verbose
+        foreach port $eco_free_inputs { set_case_analysis 0 [get_ports $port] }
+    }
+    set repaired [expr {$electrical || $setup < $eco_setup_margin}]
+    if {$repaired} {
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
-    } elseif {$hold < $eco_hold_margin} {
+    }
+    if {$hold < $eco_hold_margin && ($eco_hold_every_round || !$repaired)} {
         repair_timing -hold -hold_margin $eco_hold_margin -verbose
     }
 
