@@ -83,6 +83,13 @@ proc eco_edits {} {
         $inst swapMaster [[ord::get_db] findMaster $shorter]
         puts [format "eco: %s (%.3f ns at slow) from %s to %s" $name $value $master $shorter]
     }
+    # The masters changed behind the resizer's back: without a fresh estimate and the round's
+    # extraction read again, the repair that follows stopped on EST-0104 (inconsistent parasitics
+    # state) on run R8's routed top, and ran with them (a trial on the same database)
+    if {[dict size $cells]} {
+        estimate_parasitics -placement
+        read_parasitics $::parasitics_tag
+    }
 }
 
 # repair_design aims this far (percent) under the slew and capacitance limits. Its buffers are
