@@ -74,6 +74,24 @@ foreach net $held { $net setDoNotTouch 1 }
 estimate_parasitics -global_routing
 puts "route: [sta::max_slew_violation_count] pins over their slew limit and [sta::max_capacitance_violation_count] over their capacitance limit after the diodes"
 report_check_types -max_slew -max_capacitance -violators > $build/5_1_grt.electrical.rpt
+
+# Repair again after the diodes: run R8's global route had no pin over its slew limit after the
+# first repair and 219 after the diodes (up to 1.29 ns), and its ECO had 189 to repair after
+# routing. A second repair_design straight after the diodes stopped on EST-0104 (inconsistent
+# parasitics state; run R7, and run R8 inside an incremental global route). The diodes change the
+# netlist outside the resizer; with the placement estimate taken first and the global-route
+# estimate after it, the repair ran and left no pin over the limit (a trial on run R8's tree).
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+foreach port $unbuffered_inputs { unset_case_analysis [get_ports $port] }
+repair_design -slew_margin 20 -cap_margin 20
+foreach port $unbuffered_inputs { set_case_analysis 0 [get_ports $port] }
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_grt.congestion_diodes.rpt
+estimate_parasitics -global_routing
+puts "route: [sta::max_slew_violation_count] pins over their slew limit and [sta::max_capacitance_violation_count] over their capacitance limit after the repair that follows the diodes"
+report_check_types -max_slew -max_capacitance -violators > $build/5_1_grt.electrical_diodes.rpt
 check_placement -verbose
 set violations [check_antennas -report_file $build/5_1_grt.antenna.rpt]
 puts "route: $violations nets break the antenna rules after global routing"
