@@ -75,6 +75,17 @@ legalized at the corners of the hub, up to 526 um from their pins, and their
 nets broke the slew limit. The floorplan check accepts tie and tap cells in
 the halo of a face whose pins are all tied or unconnected, and nothing else.
 
+The halo of a face spans the face's pins and 20 um beyond them on either
+side. The inner faces of the partitions carry their link pins from 258 um
+east of the west edge onward, so the channels between partitions keep three
+rows along their middle at their west end, ending 20 um short of the first
+link pin. They hold the buffers of the west edge's ports, which stand in
+those channels; without them the buffers were legalized at the hub, about
+780 um from the ports, and the ports' nets broke the slew limit (run R7).
+These rows first run east to the hub's rows at their height, so that the
+grid's rails join theirs, and are cut back with their taps after the grid is
+built; the channel's soft blockage keeps other logic out.
+
 Rows and taps
 ~~~~~~~~~~~~~
 

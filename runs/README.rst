@@ -345,11 +345,23 @@ corner, see the budgets document).
      - DRC and LVS pass; no antenna net
      - 212,058
      - R7_antennas_and_electrical.rst
+   * - R8
+     - 1e4297c (floorplan to global route; floorplan byte-identical at ec6652a), a0d859c (detailed routing, antenna rounds), e98c294 (ECO)
+     - hcm
+     - ECO, second of four rounds still routing when recorded; 255 -> 2 antenna nets in three rounds after detailed routing; no final, no sign-off
+     - +0.084 (after the ECO's first round)
+     - 
+     - +0.045 (after the ECO's first round)
+     - 0
+     - 0 markers after detailed routing and each antenna round; 2 antenna nets before the ECO
+     - 379,613 (global route, the stage's count)
+     - R8_top_rebuild.rst
 The layout pictures are ``hcm_place.png`` and ``hcm_partition_place.png``
 (cell density after detailed placement) and ``hcm_final.png`` and
-``hcm_partition_final.png`` (after routing). The partition's picture after
-routing is run R7's and the other three are run R6's, all drawn with the logic
-cells alone (no fill, tap or diode cells).
+``hcm_partition_final.png`` (after routing). The top's placement is run R8's
+(with the port buffers in the channel rows at the west edge), the partition's
+picture after routing is run R7's, and the other two are run R6's, all drawn
+with the logic cells alone (no fill, tap or diode cells).
 The worst setup paths after placement are in ``hcm_place_setup.txt`` and
 ``hcm_partition_place_setup.txt``, and the sign-off's worst setup and hold
 paths of run S4 in ``hcm_worst_setup.txt``, ``hcm_worst_hold.txt``,

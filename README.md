@@ -23,30 +23,38 @@ runs/hcm_partition_final.png.
 The partition is signed off: run R7 (runs/R7_antennas_and_electrical.rst)
 finished it with antenna rounds after detailed routing and an ECO that
 repairs slew and capacitance, and its sign-off S7 gives `SIGNOFF PASS
-hcm_partition` (27 items pass; setup +0.432 ns, hold +0.020 ns). The top is
-not signed off. Run R7 built it again from its clock tree on the new
-partition views; three antenna rounds after detailed routing took it from
-233 nets over the antenna rules to 1, and its ECO, with one kind of repair a
-round, spent its rounds on slew: after two of its three rounds it stood at -0.035 ns
-of setup and 50 pins over their slew limit at the slow corner, and its third
-round was still routing when this was written, so run R7 has no final top. The ECO now repairs
-slew, capacitance and setup in one round (commit b3ebe9c); a trial of that
-on the same routed top reached +0.171 ns and 61 slew pins in its first
-round. The top's sign-off was not run on run R7's layout; its open items in
-signoff/pending are those of run S6 brought up to date by the flow's own
-figures: slew at the slow corner (clock branch nets, the clock gates' test
-enables, APB input ports and nets with diodes, 0.02 to 0.20 ns over) and the
-antenna nets that the ECO leaves.
+hcm_partition` (27 items pass; setup +0.432 ns, hold +0.020 ns). Reruns of its
+antenna rounds and ECO at commits 77b5c7b, a0d859c and e98c294 wrote
+databases byte-identical to S7's, so the partition of S7 is what the flow
+makes today.
 
-Run R7 was made stage by stage, not by one `make signoff` on a clean
-checkout. Each figure below names its run (runs/README.rst) and the commit
-it was made from. Figures that rest on the SRAMs' timing are estimates,
-because the macros have typical-only views.
+The top is not signed off. Run R8 (runs/R8_top_rebuild.rst) built it again
+from its floorplan, with each kind of slew miss that run R7 left fixed where
+it arises: rows at the west end of the channels between partitions for the
+west edge's port buffers, a buffer beside each input port still far from its
+loads, repeaters to the SRAM clock buffers that hung far from their tree net,
+and `scan_mode` freed for the repairs after placement. Its global route had
+no pin over its slew limit after the repair (2 in run R7), and its detailed
+routing and three antenna rounds left no marker and 2 antenna nets. Its ECO
+began at +0.020 ns of setup, -0.023 ns of hold and 189 slew pins at the slow
+corner. Its first round took it to +0.084 ns of setup, +0.045 ns of hold and
+1 slew pin (the flow's extraction); its second round was still routing at
+this record, and the ECO's antenna rounds, run by hand on the first round's
+database beside it, had not finished either. So run R8 has no final top and
+no sign-off of it.
+Since then, global routing repairs again after its diodes (commit 0d4dc23),
+which took the estimate after the diodes from 219 slew pins to 2 in a trial
+of the stage on run R8's tree; the top has not been routed with it.
+
+Runs R7 and R8 were made stage by stage, not by one `make signoff` on a
+clean checkout. Each figure below names its run (runs/README.rst) and the
+commit it was made from. Figures that rest on the SRAMs' timing are
+estimates, because the macros have typical-only views.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | 12.5 ns, slack >= 0 | partition +0.432 ns (sign-off S7); top of run R6 +0.153 ns (flow), +0.139 ns (sign-off S6), flat across both levels +0.153 ns; top of run R7 -0.035 ns after the ECO's second round (the flow's extraction; no final top, not signed off); figures through the SRAMs are estimates | S7 at 78344b3 (partition); R6 / S6 at a4bc018 (top); R7 at 78344b3 (top) | partition met; top open in run R7 |
-| hold at ff_n40C_1v95 and tt_025C_1v80, 50 ps uncertainty | slack >= 0 | partition +0.020 ns (sign-off S7); top of run R6 +0.034 ns (sign-off S6), flat +0.033 ns; top of run R7 +0.030 ns after the ECO's second round (flow) | S7; R6 / S6; R7 | met |
+| core clock at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | 12.5 ns, slack >= 0 | partition +0.432 ns (sign-off S7); top of run R6 +0.153 ns (flow), +0.139 ns (sign-off S6), flat across both levels +0.153 ns; top of run R8 +0.020 ns on its routed layout before the ECO (the flow's extraction), +0.084 ns after the ECO's first round (no final top, not signed off); figures through the SRAMs are estimates | S7 at 78344b3 (partition); R6 / S6 at a4bc018 (top); R8 at 1e4297c to e98c294 (top) | partition met; top open in run R8 |
+| hold at ff_n40C_1v95 and tt_025C_1v80, 50 ps uncertainty | slack >= 0 | partition +0.020 ns (sign-off S7); top of run R6 +0.034 ns (sign-off S6), flat +0.033 ns; top of run R8 -0.023 ns on its routed layout before the ECO (the flow's extraction), +0.045 ns after the ECO's first round | S7; R6 / S6; R8 | partition met; top open in run R8 |
 | APB clock, scan shift | 25 MHz, 20 MHz | timed in both modes at every corner at both levels (`slack` passes); flat shift setup +15.984 ns, hold +0.033 ns | R6 / S6 | met |
 | port delays (hits, points, APB) | 5.0, 6.25, 16 ns | every item of `constrained` passes at both levels | S6 | met |
 | throughput, `bench_cycles_per_slice` | at most 8 | 8.000 (sweep across the sector 8.323, no goal) | S6 | met |
@@ -59,9 +67,9 @@ because the macros have typical-only views.
 | insertion delay | at most 6.0 ns | 5.055 ns at slow, midway (5.308 ns to the latest register's late arrival), flat, extracted | own check, R6 | met |
 | skew across both levels | at most 0.7 ns | 0.558 ns at slow, 0.213 ns at fast (flat, extracted); the partition's own skew is 0.504 ns at slow | own check, R6 | met, 142 ps of margin |
 | clock-pin slew at typical | 150 ps (sign-off) | both levels pass `clocks`; worst register clock pin 0.133 ns at typical, 0.216 ns at slow (own check) | S6, R6 | met |
-| slew and capacitance limits | Liberty and SDC | partition: none over (sign-off S7); top of run R7: 50 pins over their slew limit at slow after the ECO's second round, none over capacitance (the flow's extraction; 217 before the ECO); 289 slew pins in sign-off S6 | S7; R7; S6 | partition met; top open |
-| antenna rules | none broken | partition: none (sign-off S7; 67 nets in S6); top of run R7: 233 nets after detailed routing, 1 after three antenna rounds (flow); the ECO's own antenna rounds had not run; 229 in sign-off S6 | S7; R7; S6 | partition met; top open |
-| DRC and LVS | clean | partition clean (S7); top clean in S6 (the top reads the partition as a black box that passed its own run); the top of run R7 was not signed off | S7, S6 | clean where run |
+| slew and capacitance limits | Liberty and SDC | partition: none over (sign-off S7); top of run R8: 189 pins over their slew limit at slow on its routed layout before the ECO, none over capacitance (the flow's extraction; 217 in run R7), 1 after the ECO's first round; 289 slew pins in sign-off S6 | S7; R8; S6 | partition met; top open |
+| antenna rules | none broken | partition: none (sign-off S7; 67 nets in S6); top of run R8: 255 nets after detailed routing, 2 after three antenna rounds (flow), the ECO's own antenna rounds not finished; 229 in sign-off S6 | S7; R8; S6 | partition met; top open |
+| DRC and LVS | clean | partition clean (S7); top clean in S6 (the top reads the partition as a black box that passed its own run); the top of run R8 was not signed off | S7, S6 | clean where run |
 | hold buffers | under 8% of cell area | partition 0.65% (129 of 138 on the neighbour links), top 0.28% | own check, R6 | met |
 | static IR drop | 3% per rail (2.0% top, 1.0% partition) | partition 0.010%; top 0.27% (VGND; 0.25% VPWR) | S6 | met |
 | RTL coverage | 90% of lines and of branches | top 100% and 99.2%; partition 100% and 100% | S6 | met |
@@ -138,9 +146,8 @@ routing, and again at the end of the ECO, each level runs antenna rounds
 (diodes by `repair_antennas`, then the router's full schedule, each round in
 an OpenROAD session of its own); `PARTITION_ANTENNA_ROUNDS` and
 `TOP_ANTENNA_ROUNDS` override the number of rounds after detailed routing (0
-leaves them out). Run R7 was made stage by stage from run R6's routed
-partition and placed top, not by one `make signoff`, and no clean-checkout
-run of it has been made.
+leaves them out). Runs R7 and R8 were made stage by stage, not by one
+`make signoff`, and no clean-checkout run of them has been made.
 
 ## Hand-off views
 
