@@ -143,42 +143,42 @@ after its edits, see the table above)::
     eco: 1 pins over their slew limit and 0 over their capacitance limit at slow
     eco: round 2, 67 cells added or resized
     eco: round 2, 165 nets routed again, 36645 keep their guides and wires
-
-Round 2 was repairing the one pin left and the nets under its margin (96
-for ``repair_design``, 46 cells resized and 21 buffers on 51 nets; no setup
-repair) and was still in detailed routing when this record was written
-(ECO_R2_MARKERS). So that a finished top could be timed sooner, the ECO's own
-last steps (its antenna rounds, then the final stage) were started by hand on
-round 1's database, in a copy of the project of its own at 6 threads, while
-round 2 went on; TAIL_STATE
+    eco: round 2, 0 detailed-routing violations
+    eco: after round 2, worst setup 0.054 ns at slow, worst hold 0.047 ns at fast
+    eco: 1 pins over their slew limit and 0 over their capacitance limit at slow
+    eco: round 3, 17 cells added or resized
+    eco: round 3, 42 nets routed again, 36776 keep their guides and wires
 
 In round 1, ``repair_design`` found 328 nets under its 25% margin, resized
 229 cells and put 84 buffers on 125 nets, and the hold repair 13 buffers for
 14 endpoints; setup needed no repair. The router took 1 h 16 min for the 752
 nets (``DRT-0267``, elapsed), from 3,922 markers after its fourth iteration to
-none after its 27th, most of them on its last few hundred markers. The 189 pins before the ECO
-are the diodes' nets that global routing did not repair again; with the
-repair after the diodes of commit 0d4dc23 the next build should bring far
-fewer to the ECO.
+none after its 27th, most of them on its last few hundred markers. Global
+routing left its 219 pins over the limit after the diodes to the ECO, which
+met 189 after routing (not sorted by kind in this run); with the repair after
+the diodes of commit 0d4dc23 the next build should bring far fewer to it.
 
-Partition
----------
+Round 2's ``repair_design`` worked on the nets under its margin (96; 46 cells
+resized, 21 buffers on 51 nets), with no setup repair. The pin left after
+both rounds is ``u_bitmap_y.u_macro/din0[19]`` at 0.89 ns (OpenSTA on round
+2's database and extraction, ``report_check_types -max_slew -violators``, a
+session of its own): a bitmap write-data net like run R7's ``net21413``,
+whose route runs around the macro to its pin, so that each buffer that the
+repair places on its estimate still drives the detour. A buffer placed beside
+such SRAM input pins, as the SRAM clock buffers are, would end it; that was
+not made. Round 3 was still in detailed routing when this record was
+written.
 
-The partition was not built again. Its antenna rounds and ECO were run
-again at 4 threads in a worktree of their own, from its routed database of
-run R6, to see whether the ECO changes since S7 change it: at commit 77b5c7b
-(slew, capacitance and setup in one round) the ECO wrote a database
-byte-identical to S7's (sha256 d44f4318...); at 1e4297c, which freed
-``scan_mode`` in the partition's ECO too, its first round changed 15 cells
-instead of 14 and left 8 antenna nets for its rounds instead of 2, which is
-why the freeing became a setting of the level (a0d859c). At a0d859c the
-antenna rounds wrote a database byte-identical to S7's (sha256 4a91a8d9...)
-and the ECO one byte-identical to S7's again, and at e98c294 (hold in every
-round as a setting of the top) the ECO's database was byte-identical once
-more. Commits after e98c294 change the top's files alone. The partition's
-final stage and views were not run again, since their inputs are those of
-S7 byte for byte; the sign-off S7 stands for the partition that the flow
-makes at these commits.
+So that a finished top could be timed sooner, the ECO's own last steps (its
+antenna rounds, then the final stage) were started by hand on round 1's
+database, in a copy of the project of its own at 6 threads, while rounds 2
+and 3 went on. Its first antenna round::
+
+    antenna_round: 107 nets broke the rules, 194 diodes, 0 markers, 11 nets left
+
+The first round's new wires thus broke the rules on 107 nets. Its second
+antenna round was still routing when this record was written, so the final
+stage had not run on either branch.
 
 Open after run R8
 -----------------

@@ -348,10 +348,10 @@ corner, see the budgets document).
    * - R8
      - 1e4297c (floorplan to global route; floorplan byte-identical at ec6652a), a0d859c (detailed routing, antenna rounds), e98c294 (ECO)
      - hcm
-     - ECO, second of four rounds still routing when recorded; 255 -> 2 antenna nets in three rounds after detailed routing; no final, no sign-off
-     - +0.084 (after the ECO's first round)
+     - ECO, third of four rounds still routing when recorded; 255 -> 2 antenna nets in three rounds after detailed routing; no final, no sign-off
+     - +0.054 (after the ECO's second round)
      - 
-     - +0.045 (after the ECO's first round)
+     - +0.047 (after the ECO's second round)
      - 0
      - 0 markers after detailed routing and each antenna round; 2 antenna nets before the ECO
      - 379,613 (global route, the stage's count)
