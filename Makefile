@@ -103,7 +103,7 @@ $(PARTITION)/5_route_detailed.odb: $(PARTITION)/stamps/route
 	$(call run,route-partition,$(PARTITION)/route.log,env LEVEL=hcm_partition openroad -no_init -exit flow/lib/route.tcl)
 
 # The antenna rounds on routed databases, each in a session of its own
-ANTENNA_SCRIPTS := flow/lib/antennas.tcl flow/lib/antenna_round.tcl flow/lib/nudge.tcl
+ANTENNA_SCRIPTS := flow/lib/antennas.tcl flow/lib/antenna_round.tcl
 
 # PARTITION_ANTENNA_ROUNDS overrides the partition's antenna rounds after detailed routing (0: none)
 PARTITION_ANTENNA_ROUNDS ?=

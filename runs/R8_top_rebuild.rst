@@ -7,8 +7,10 @@ flow's own scripts (the commands that make runs, started by hand; make itself
 would have rebuilt the partition's last stages, whose stamps the comment
 edits since run R7 had made stale). Floorplan, placement, clock tree and
 global routing are those of commit 1e4297c (the floorplan is byte-identical
-at ec6652a), detailed routing and the antenna rounds those of a0d859c, and
-the ECO and the final stage those of 8f7bc2c. Timing is at ss_100C_1v60
+at ec6652a), detailed routing and the antenna rounds those of a0d859c, the
+ECO that of e98c294, and the ECO's last steps and the final stage, run by
+hand on the ECO's first round's database, those of 0d4dc23 (the same files
+for these steps). Timing is at ss_100C_1v60
 (setup) and ff_n40C_1v95 (hold); figures that rest on the SRAMs' timing are
 estimates, because the macros have typical-only views. Figures marked
 "estimate" are on the flow's placement or global-route parasitics.
@@ -72,7 +74,8 @@ the antenna step at global routing opens       it stopped on the port nets (ODB-
 every held net
 an antenna round that stops on a pin           round 1 stopped on DRT-1231 at the reset pin of
 without an access point moves that cell and    ``u_merger.u_close_queue.write_pointer_delayed[1]``;
-runs again (``flow/lib/nudge.tcl``, a0d859c)   moved by two sites, the round ran clean
+runs again (a0d859c; taken out again after     moved by two sites, the round reported no marker, but
+this run)                                      the sign-off found the cell's six nets open
 the top's ECO repairs hold in every round      hold had a round of its own, which a round with slew
 (8f7bc2c)                                      left to repair never reaches; the routed top began at
                                                -0.023 ns of hold with 189 slew pins
@@ -177,14 +180,65 @@ and 3 went on. Its first antenna round::
     antenna_round: 107 nets broke the rules, 194 diodes, 0 markers, 11 nets left
 
 The first round's new wires thus broke the rules on 107 nets. Its second
-antenna round was still routing when this record was written, so the final
-stage had not run on either branch.
+round::
+
+    antennas: round 2, 11 nets broke the rules, 33 diodes, 0 markers, 1 nets left
+
+(2,156 s for both), and the final stage (92 s) on the result::
+
+    final: worst setup slack 0.081 ns, TNS 0.000 ns at the slow corner
+    final: worst hold slack 0.050 ns, TNS 0.000 ns at the fast corner
+    final: clock-pin slew at most 0.245 ns
+    final: taps at slow u_partition_0 2.027, u_partition_1 2.031, u_partition_2 2.036, u_partition_3 2.033, mean 2.032 ns, spread 0.009 ns (limit 0.15)
+    final: at slow, top mean minus partition mean +0.098 ns
+    final: at slow, skew across both levels 0.651 ns (limit 0.70), insertion delay 5.133 ns (limit 6.00)
+
+The ECO's third round was stopped while it routed, to give the sign-off of
+this final top its cores. The top's registers came out 0.098 ns later on
+average than the partitions' after routing (0.044 ns earlier at the tree),
+which took the skew across both levels from 0.507 ns at the tree to 0.651 ns
+(finding 7 aims at 0.55 ns). The ECO's edit of late leaves shortened five
+balancing cells; it reads the leaves later than 0.63 ns past the partitions'
+earliest register, and the figure says that more leaves need it.
+runs/hcm_final.png is this final top.
+
+The sign-off of this final top (``signoff run signoff/hcm.toml -j 12`` in
+that copy, without ``--record``; its DRC and the checks after it were still running when this record was written) gave, among its items::
+
+    PASS  lock, design, size, structure, grid, equiv, placement, crossings, bench, corners,
+          macros, coverage, clocks, constrained, exceptions, sdc, gatesim, power, ir, mutants, rtl
+    OPEN  antenna      0 of 1 items passed
+    OPEN  electrical   17 of 19 items passed
+          slew/func/ss_100C_1v60: 4 pins over; worst u_bitmap_y.u_macro/din0[19] 0.9101 ns (at most 0.75),
+          u_partition_0/window_data[212] 0.8136 ns (at most 0.75)
+    FAIL  slack        45 of 46 items passed
+          pending/*: nothing fails under the pending row hcm:slack: remove the row
+    FAIL  parasitics   0 of 3 items passed
+          6 of 36762 loaded nets have no or partial parasitics (unrouted or open?)
+    FAIL  routing      5 of 6 items passed
+          opens: 6 of 36787 signal nets open: net17032 (...entry[0].offset[0]$_DFFE_PN0P_/RESET_B ...
+    FAIL  lvs          11 of 12 items passed
+          opens: 6 opens: net17805 is in 2 pieces, the smallest with
+          u_merger.u_close_queue.write_pointer_delayed[1]$_DFF_PN0_/D ...
+
+So setup and hold pass in every mode and corner of the sign-off (the top's
+slack item fails only on its pending row, which has nothing left to hold),
+and four pins break the slew limit. The six open nets are the nets of the
+flop that the antenna round had moved (its ``D``, ``Q``, ``SCD``, ``SCE``
+and ``RESET_B`` nets): the router, given the moved cell, reported no marker
+and kept the nets' old wires, which no longer reach the pins. The move is
+therefore taken out of the flow again (a round that stops on DRT-1231 fails,
+as before), and the pin without an access point is open for the next build,
+whose placement is the same.
 
 Open after run R8
 -----------------
 
-- The top: no final database of run R8 from its ECO, no sign-off and no own
-  checks. Its figures stand in signoff/pending.
+- The top: its final database (from the ECO's first round) has six open
+  nets at the moved flop and four slew pins, and was not recorded as a
+  sign-off run; no own checks. The DRT-1231 stop at that flop's reset pin
+  needs a fix that reconnects what it moves (or a placement that gives the
+  pin access) before the next build's antenna round.
 - The next build of the top starts at global routing (commit 0d4dc23), at 8
   threads: the repair after the diodes should leave the ECO far fewer nets
   than the 328 of this run, whose first round took 1 h 16 min to route.

@@ -346,22 +346,23 @@ corner, see the budgets document).
      - 212,058
      - R7_antennas_and_electrical.rst
    * - R8
-     - 1e4297c (floorplan to global route; floorplan byte-identical at ec6652a), a0d859c (detailed routing, antenna rounds), e98c294 (ECO)
+     - 1e4297c (floorplan to global route; floorplan byte-identical at ec6652a), a0d859c (detailed routing, antenna rounds), e98c294 (ECO), 0d4dc23 (the ECO's last steps and the final stage, by hand)
      - hcm
-     - ECO, third of four rounds still routing when recorded; 255 -> 2 antenna nets in three rounds after detailed routing; no final, no sign-off
-     - +0.054 (after the ECO's second round)
+     - final, from the ECO's first round with its antenna rounds run by hand (the ECO's third round stopped); its sign-off, not recorded: setup and hold pass, 6 open nets (a cell moved in an antenna round), 4 slew pins, antenna open
+     - +0.081 (final stage)
      - 
-     - +0.047 (after the ECO's second round)
+     - +0.050 (final stage)
      - 0
-     - 0 markers after detailed routing and each antenna round; 2 antenna nets before the ECO
+     - 0 markers after detailed routing and each antenna round; 6 open nets (sign-off's routing and LVS); 1 antenna net (flow)
      - 379,613 (global route, the stage's count)
      - R8_top_rebuild.rst
 The layout pictures are ``hcm_place.png`` and ``hcm_partition_place.png``
 (cell density after detailed placement) and ``hcm_final.png`` and
-``hcm_partition_final.png`` (after routing). The top's placement is run R8's
-(with the port buffers in the channel rows at the west edge), the partition's
-picture after routing is run R7's, and the other two are run R6's, all drawn
-with the logic cells alone (no fill, tap or diode cells).
+``hcm_partition_final.png`` (after routing). The top's pictures are run R8's
+(placement with the port buffers in the channel rows at the west edge; the
+final top made from its ECO's first round), the partition's after routing is
+run R7's and after placement run R6's, all drawn with the logic cells alone
+(no fill, tap or diode cells).
 The worst setup paths after placement are in ``hcm_place_setup.txt`` and
 ``hcm_partition_place_setup.txt``, and the sign-off's worst setup and hold
 paths of run S4 in ``hcm_worst_setup.txt``, ``hcm_worst_hold.txt``,

@@ -55,26 +55,13 @@ proc antenna_rounds {database out rounds tag log_prefix} {
     for {set round 1} {$round <= $rounds} {incr round} {
         set next [file rootname $out]_round_$round.odb
         set log ${log_prefix}_$round.log
-        # A round whose router stops on a pin without an access point (DRT-1231) runs again with
-        # that pin's cell moved a few sites along its row (flow/lib/nudge.tcl), once for each cell
-        set nudged {}
-        while {[catch {exec env LEVEL=$::level THREADS=$::env(THREADS) ANTENNA_IN=$current ANTENNA_OUT=$next \
+        # A round whose router stops on DRT-1231 (a pin without an access point) fails. Run R8
+        # moved that pin's cell a few sites and ran the round again: the router reported no marker
+        # but left the moved cell's six nets open (the sign-off's routing and LVS checks), since it
+        # kept their old wires.
+        if {[catch {exec env LEVEL=$::level THREADS=$::env(THREADS) ANTENNA_IN=$current ANTENNA_OUT=$next \
                 ANTENNA_TAG=${tag}_$round openroad -no_init -exit flow/lib/antenna_round.tcl >& $log} message]} {
-            set stream [open $log]
-            set text [read $stream]
-            close $stream
-            if {![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text -> cell] || $cell in $nudged} {
-                error "antennas: round $round failed, see $log"
-            }
-            lappend nudged $cell
-            set moved [file rootname $out]_round_${round}_nudged.odb
-            if {[catch {exec env LEVEL=$::level THREADS=$::env(THREADS) NUDGE_IN=$current NUDGE_OUT=$moved \
-                    NUDGE_CELL=$cell openroad -no_init -exit flow/lib/nudge.tcl >& ${log_prefix}_${round}_nudge.log}]} {
-                error "antennas: moving $cell failed, see ${log_prefix}_${round}_nudge.log"
-            }
-            puts "antennas: round $round stopped on a pin of $cell without an access point; the cell moved, the round runs again"
-            set current $moved
-            file rename -force $log ${log_prefix}_${round}_stopped_[llength $nudged].log
+            error "antennas: round $round failed, see $log"
         }
         set summary ""
         set stream [open $log]

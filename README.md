@@ -11,7 +11,7 @@ cluster with charge-weighted centroids. It is a hierarchical sky130hd block at
 
 ![Top level after routing](runs/hcm_final.png)
 
-The top after routing (run R6): the density of its logic cells, without
+The top after routing (run R8, the final top made from its ECO's first round, which is not signed off): the density of its logic cells, without
 fill, tap and diode cells, with the four partitions in the west column
 (green), the hub strip east of them, the three bitmap SRAMs in a column and
 the four charge SRAMs beside them and under the notch (blue), and the pins in
@@ -26,8 +26,9 @@ repairs slew and capacitance, and its sign-off S7 gives `SIGNOFF PASS
 hcm_partition` (27 items pass; setup +0.432 ns, hold +0.020 ns). Reruns of its
 antenna rounds and ECO at commits 77b5c7b, a0d859c and e98c294 wrote
 databases byte-identical to S7's, so the partition of S7 is what the flow
-makes today up to its ECO (the final stage, whose inputs are the same, was
-not run again).
+made at those commits up to its ECO (the final stage, whose inputs are the
+same, was not run again); the later change to the antenna rounds takes out
+a retry that the partition never took.
 
 The top is not signed off. Run R8 (runs/R8_top_rebuild.rst) built it again
 from its floorplan, with each kind of slew miss that run R7 left fixed where
@@ -39,13 +40,16 @@ no pin over its slew limit after the repair (2 in run R7), and its detailed
 routing and three antenna rounds left no marker and 2 antenna nets. Its ECO
 began at +0.020 ns of setup, -0.023 ns of hold and 189 slew pins at the slow
 corner. Its first round took it to +0.084 ns of setup, +0.045 ns of hold and
-1 slew pin, its second to +0.054 ns, +0.047 ns and the same pin
-(``u_bitmap_y.u_macro/din0[19]``, 0.89 ns, a write-data route around the
-macro), on the flow's extraction; its third round was still routing at this
-record, and the ECO's antenna rounds, run by hand on the first round's
-database beside it (107 nets over the rules from that round's new wires, 11
-after one round), had not finished either. So run R8 has no final top and no
-sign-off of it. After run R8's global route, global routing was made to
+1 slew pin, its second to +0.054 ns, +0.047 ns and the same pin (the flow's
+extraction). The ECO's antenna rounds and the final stage were run by hand
+on the first round's database (final: setup +0.081 ns, hold +0.050 ns, skew
+across both levels 0.651 ns at slow), and the sign-off of that final top,
+not recorded, passes setup and hold in every mode and corner but fails on
+six open nets, with four slew pins and an antenna item open. The opens are the nets of a flop that an antenna round
+had moved after the router found no access point at its reset pin
+(DRT-1231); the move is out of the flow again. So run R8 has no signed-off
+top.
+After run R8's global route, global routing was made to
 repair again after its diodes (commit 0d4dc23),
 which took the estimate after the diodes from 219 slew pins to 2 in a trial
 of the stage on run R8's tree; the top has not been routed with it.
@@ -57,8 +61,8 @@ estimates, because the macros have typical-only views.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | 12.5 ns, slack >= 0 | partition +0.432 ns (sign-off S7); top of run R6 +0.153 ns (flow), +0.139 ns (sign-off S6), flat across both levels +0.153 ns; top of run R8 +0.020 ns on its routed layout before the ECO (the flow's extraction), +0.054 ns after the ECO's second round (no final top, not signed off); figures through the SRAMs are estimates | S7 at 78344b3 (partition); R6 / S6 at a4bc018 (top); R8 at 1e4297c to e98c294 (top) | partition met; top open in run R8 |
-| hold at ff_n40C_1v95 and tt_025C_1v80, 50 ps uncertainty | slack >= 0 | partition +0.020 ns (sign-off S7); top of run R6 +0.034 ns (sign-off S6), flat +0.033 ns; top of run R8 -0.023 ns on its routed layout before the ECO (the flow's extraction), +0.047 ns after the ECO's second round | S7; R6 / S6; R8 | partition met; top open in run R8 |
+| core clock at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | 12.5 ns, slack >= 0 | partition +0.432 ns (sign-off S7); top of run R6 +0.153 ns (flow), +0.139 ns (sign-off S6), flat across both levels +0.153 ns; top of run R8 +0.020 ns on its routed layout before the ECO (the flow's extraction), +0.081 ns on the final top made from the ECO's first round (flow); its sign-off passes setup in every mode and corner (not recorded); figures through the SRAMs are estimates | S7 at 78344b3 (partition); R6 / S6 at a4bc018 (top); R8 at 1e4297c to e98c294 (top) | partition met; top open in run R8 |
+| hold at ff_n40C_1v95 and tt_025C_1v80, 50 ps uncertainty | slack >= 0 | partition +0.020 ns (sign-off S7); top of run R6 +0.034 ns (sign-off S6), flat +0.033 ns; top of run R8 -0.023 ns on its routed layout before the ECO (the flow's extraction), +0.050 ns on that final top (flow); its sign-off passes hold | S7; R6 / S6; R8 | partition met; top open in run R8 |
 | APB clock, scan shift | 25 MHz, 20 MHz | timed in both modes at every corner at both levels (`slack` passes); flat shift setup +15.984 ns, hold +0.033 ns | R6 / S6 | met |
 | port delays (hits, points, APB) | 5.0, 6.25, 16 ns | every item of `constrained` passes at both levels | S6 | met |
 | throughput, `bench_cycles_per_slice` | at most 8 | 8.000 (sweep across the sector 8.323, no goal) | S6 | met |
@@ -71,9 +75,9 @@ estimates, because the macros have typical-only views.
 | insertion delay | at most 6.0 ns | 5.055 ns at slow, midway (5.308 ns to the latest register's late arrival), flat, extracted | own check, R6 | met |
 | skew across both levels | at most 0.7 ns | 0.558 ns at slow, 0.213 ns at fast (flat, extracted); the partition's own skew is 0.504 ns at slow | own check, R6 | met, 142 ps of margin |
 | clock-pin slew at typical | 150 ps (sign-off) | both levels pass `clocks`; worst register clock pin 0.133 ns at typical, 0.216 ns at slow (own check) | S6, R6 | met |
-| slew and capacitance limits | Liberty and SDC | partition: none over (sign-off S7); top of run R8: 189 pins over their slew limit at slow on its routed layout before the ECO, none over capacitance (the flow's extraction; 217 in run R7), 1 after the ECO's first and second rounds (``u_bitmap_y.u_macro/din0[19]``); 289 slew pins in sign-off S6 | S7; R8; S6 | partition met; top open |
-| antenna rules | none broken | partition: none (sign-off S7; 67 nets in S6); top of run R8: 255 nets after detailed routing, 2 after three antenna rounds (flow), 107 from the ECO's first round, 11 after one of the ECO's own antenna rounds (not finished); 229 in sign-off S6 | S7; R8; S6 | partition met; top open |
-| DRC and LVS | clean | partition clean (S7); top clean in S6 (the top reads the partition as a black box that passed its own run); the top of run R8 was not signed off | S7, S6 | clean where run |
+| slew and capacitance limits | Liberty and SDC | partition: none over (sign-off S7); top of run R8: 189 pins over their slew limit at slow on its routed layout before the ECO, none over capacitance (the flow's extraction; 217 in run R7), 4 in the sign-off of that final top (worst ``u_bitmap_y.u_macro/din0[19]``, 0.910 ns); 289 slew pins in sign-off S6 | S7; R8; S6 | partition met; top open |
+| antenna rules | none broken | partition: none (sign-off S7; 67 nets in S6); top of run R8: 255 nets after detailed routing, 2 after three antenna rounds (flow), 107 from the ECO's first round, 1 after the ECO's two antenna rounds; open in the sign-off of that final top; 229 in sign-off S6 | S7; R8; S6 | partition met; top open |
+| DRC and LVS | clean | partition clean (S7); top clean in S6 (the top reads the partition as a black box that passed its own run); the final top of run R8 fails LVS and routing on six open nets (its sign-off, not recorded) | S7, S6, R8 | partition and run R6's top clean; run R8's top open |
 | hold buffers | under 8% of cell area | partition 0.65% (129 of 138 on the neighbour links), top 0.28% | own check, R6 | met |
 | static IR drop | 3% per rail (2.0% top, 1.0% partition) | partition 0.010%; top 0.27% (VGND; 0.25% VPWR) | S6 | met |
 | RTL coverage | 90% of lines and of branches | top 100% and 99.2%; partition 100% and 100% | S6 | met |
