@@ -203,7 +203,13 @@ earliest register, and the figure says that more leaves need it.
 runs/hcm_final.png is this final top.
 
 The sign-off of this final top (``signoff run signoff/hcm.toml -j 12`` in
-that copy, without ``--record``; its DRC and the checks after it were still running when this record was written) gave, among its items::
+that copy, without ``--record``) ended::
+
+    SIGNOFF FAIL hcm (not signed off): 24 passed; failed: routing, lvs, parasitics, slack, record; open: antenna, electrical; not applicable: frozen, rebuilt, faults
+
+with setup +0.074 ns and hold +0.046 ns (``setup_slack_ns``,
+``hold_slack_ns``), cell area 354,330 um2 and 76.8 mW, DRC and the levels
+check passing. Among its items::
 
     PASS  lock, design, size, structure, grid, equiv, placement, crossings, bench, corners,
           macros, coverage, clocks, constrained, exceptions, sdc, gatesim, power, ir, mutants, rtl
@@ -223,7 +229,9 @@ that copy, without ``--record``; its DRC and the checks after it were still runn
 
 So setup and hold pass in every mode and corner of the sign-off (the top's
 slack item fails only on its pending row, which has nothing left to hold),
-and four pins break the slew limit. The six open nets are the nets of the
+and four pins break the slew limit. The record item fails on one figure
+against runs/signoff.csv (``excepted_endpoints: 1764, recorded as 1772``),
+since the run was not recorded. The six open nets are the nets of the
 flop that the antenna round had moved (its ``D``, ``Q``, ``SCD``, ``SCE``
 and ``RESET_B`` nets): the router, given the moved cell, reported no marker
 and kept the nets' old wires, which no longer reach the pins. The move is

@@ -44,8 +44,10 @@ corner. Its first round took it to +0.084 ns of setup, +0.045 ns of hold and
 extraction). The ECO's antenna rounds and the final stage were run by hand
 on the first round's database (final: setup +0.081 ns, hold +0.050 ns, skew
 across both levels 0.651 ns at slow), and the sign-off of that final top,
-not recorded, passes setup and hold in every mode and corner but fails on
-six open nets, with four slew pins and an antenna item open. The opens are the nets of a flop that an antenna round
+not recorded, ends `SIGNOFF FAIL hcm`: setup +0.074 ns and hold +0.046 ns
+pass in every mode and corner, DRC and the levels check pass, routing, LVS
+and parasitics fail on six open nets, and four slew pins and an antenna item
+stay open. The opens are the nets of a flop that an antenna round
 had moved after the router found no access point at its reset pin
 (DRT-1231); the move is out of the flow again. So run R8 has no signed-off
 top.
@@ -61,8 +63,8 @@ estimates, because the macros have typical-only views.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | 12.5 ns, slack >= 0 | partition +0.432 ns (sign-off S7); top of run R6 +0.153 ns (flow), +0.139 ns (sign-off S6), flat across both levels +0.153 ns; top of run R8 +0.020 ns on its routed layout before the ECO (the flow's extraction), +0.081 ns on the final top made from the ECO's first round (flow); its sign-off passes setup in every mode and corner (not recorded); figures through the SRAMs are estimates | S7 at 78344b3 (partition); R6 / S6 at a4bc018 (top); R8 at 1e4297c to e98c294 (top) | partition met; top open in run R8 |
-| hold at ff_n40C_1v95 and tt_025C_1v80, 50 ps uncertainty | slack >= 0 | partition +0.020 ns (sign-off S7); top of run R6 +0.034 ns (sign-off S6), flat +0.033 ns; top of run R8 -0.023 ns on its routed layout before the ECO (the flow's extraction), +0.050 ns on that final top (flow); its sign-off passes hold | S7; R6 / S6; R8 | partition met; top open in run R8 |
+| core clock at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | 12.5 ns, slack >= 0 | partition +0.432 ns (sign-off S7); top of run R6 +0.153 ns (flow), +0.139 ns (sign-off S6), flat across both levels +0.153 ns; top of run R8 +0.020 ns on its routed layout before the ECO (the flow's extraction), +0.074 ns in the sign-off of the final top made from the ECO's first round (not recorded, SIGNOFF FAIL on open nets; +0.081 ns by the flow); figures through the SRAMs are estimates | S7 at 78344b3 (partition); R6 / S6 at a4bc018 (top); R8 at 1e4297c to e98c294 (top) | partition met; top open in run R8 |
+| hold at ff_n40C_1v95 and tt_025C_1v80, 50 ps uncertainty | slack >= 0 | partition +0.020 ns (sign-off S7); top of run R6 +0.034 ns (sign-off S6), flat +0.033 ns; top of run R8 -0.023 ns on its routed layout before the ECO (the flow's extraction), +0.046 ns in that sign-off (+0.050 ns by the flow) | S7; R6 / S6; R8 | partition met; top open in run R8 |
 | APB clock, scan shift | 25 MHz, 20 MHz | timed in both modes at every corner at both levels (`slack` passes); flat shift setup +15.984 ns, hold +0.033 ns | R6 / S6 | met |
 | port delays (hits, points, APB) | 5.0, 6.25, 16 ns | every item of `constrained` passes at both levels | S6 | met |
 | throughput, `bench_cycles_per_slice` | at most 8 | 8.000 (sweep across the sector 8.323, no goal) | S6 | met |
