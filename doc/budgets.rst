@@ -154,10 +154,10 @@ from the partition's own timing view, and the partition's constraints give
 the link inputs a minimum input delay that covers the other terms. Flat hold
 timing at the fast corner checks the links across both levels.
 
-In run R9 the taps spread by 0.007 ns at the fast corner, and the hold repair
-of run R7 put 129 hold cells on the partition's link paths. The links then hold
-with +0.321 ns at the partition's pins in sign-off S7 and +0.534 ns flat in run
-R9, from ``u_partition_2/low_out[13]`` to ``u_partition_1``, at ff_n40C_1v95
+In run R10 the taps spread by 0.007 ns at the fast corner, and the
+partition's hold repair put 129 hold cells on its link paths. The links then hold
+with +0.321 ns at the partition's pins in sign-off S10 and +0.534 ns flat in run
+R10, from ``u_partition_2/low_out[13]`` to ``u_partition_1``, at ff_n40C_1v95
 after OCV. The note of tap arrivals and hold fixes gives the figures in full.
 
 Port budgets
@@ -284,8 +284,8 @@ rest of the 12.5 ns period, less the 0.4 ns setup uncertainty.
 In mode ``shift`` the partition keeps the same delays on its other ports, at
 the 50 ns period.
 
-How runs R7 and R9 met them
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+How run R10 met them
+~~~~~~~~~~~~~~~~~~~~
 
 ``make port-budgets`` times each level on its own final database and
 extraction, with its constraints as sign-off reads them, and reports the worst
@@ -293,13 +293,11 @@ slack of the paths from each group of inputs and to each group of outputs, at
 the register inside the level. Setup is read at ss_100C_1v60 and hold at
 ff_n40C_1v95. The partition is timed alone, and the top with the routed
 partition's timing views. ``make flat-timing`` times the same paths across both
-levels from both netlists, which is the real test of the split. The
-partition's figures are from sign-off S7, on the layout of run R7 (commit
-78344b3). The top's figures and the flat figures are from sign-off S9, on the
-layout of run R9 (commit 55553d3) with the partition of sign-off S7. Every
-figure reads the extraction that the final stage of its run wrote, and the
-flat figures are those of the project's own checks on the same layouts. A
-figure on a path that ends at an SRAM is an estimate.
+levels from both netlists, which is the real test of the split. Every figure
+was measured on the final databases of run R10, the release run of commit
+98b4211, whose sign-off S10 passed at both levels, with the extraction that
+the final stage wrote. The flat figures are those of the project's own checks
+in the same run. A figure on a path that ends at an SRAM is an estimate.
 
 .. list-table:: Partition, slack at its port registers (ns)
    :header-rows: 1
@@ -367,7 +365,7 @@ figure on a path that ends at an SRAM is an estimate.
      - ``u_run_encoder.low_contact[5]`` (setup)
 
 The links out, at +0.431 ns, have the smallest setup slack at the partition's
-ports in sign-off S7.
+ports in sign-off S10.
 The hold slack of a data input does not change in mode ``shift``, because the
 flops' hold checks on their data pins do not depend on the scan enable.
 
@@ -437,7 +435,7 @@ flops' hold checks on their data pins do not depend on the scan enable.
      - ``u_partition_3/scan_out[3]`` (setup)
 
 The hit port's hold slack, +0.066 ns, is the smallest margin in this table.
-The hold repair of run R9 put 21 hold cells on the paths from ``hit_data``, as
+The hold repair of run R10 put 21 hold cells on the paths from ``hit_data``, as
 the note of tap arrivals and hold fixes records.
 
 .. list-table:: Across both levels, flat (ns)
@@ -558,9 +556,9 @@ partitions' registers rather than to the taps, so that the window buses need no
 hold buffers. The project's own script measures the hold-buffer area on the
 routed design and sorts the cells by the paths that they mend.
 
-In sign-off S7 the partition has 138 hold cells (1,381 um2, 0.65% of its cell
+In sign-off S10 the partition has 138 hold cells (1,381 um2, 0.65% of its cell
 area), of which 129 are on the links, 8 on the scan paths and none on the
-window bus. In run R9 the top has 77 (763 um2, 0.22%), of which 55 are on the
+window bus. In run R10 the top has 77 (763 um2, 0.22%), of which 55 are on the
 scan paths, 21 on the paths from ``hit_data`` and none on the window bus. The
 window bus's flat hold slack is +0.165 ns at the fast corner. The smallest of
 the interfaces between the levels is that of the scan paths, +0.112 ns.

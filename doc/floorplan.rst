@@ -219,8 +219,14 @@ delay cell in front of each gate whose group arrives more than 0.09 ns before
 the latest group. What remains is the partition's own skew, 0.42 ns at the
 slow corner in run S4, of which 0.19 ns lies between the gated groups' means
 and the rest inside the groups; in run R6 it is 0.504 ns after routing,
-against 0.223 ns on the tree's placement estimate, so the estimate does not
-yet predict it. The partition's insertion delay, about
+against 0.223 ns on the tree's placement estimate, and 0.507 ns in the
+release run R10. Most of the difference sits on the trunk of the row group's
+tree. The global-route stage's antenna repair moves some of its branch buffers
+by a few um, and the trunk is then routed again partly on met1 and met2, so
+the row group's 1,280 registers arrive 0.28 ns later than estimated. Fixing the
+tree's cells in place before that repair took the routed skew to 0.337 ns in
+trial T10, but left the ``scan_mode`` net to the clock gates over its slew
+limit, so release 1.0 keeps the tree as it is. The partition's insertion delay, about
 2.7 ns, is part of the 6.0 ns budget, and its skew is most of the skew across
 both levels.
 

@@ -8,20 +8,16 @@ requester, scan access and power at the ends of its met5 straps. What you see
 at each port is specified in Torbernite-HCM interface. These notes give what
 the block needs from its neighbours and what is handed over.
 
-The figures measured on the layout come from the latest signed-off layouts,
-as the table of runs records them. The partition's are those of run R7
-(commit 78344b3), signed off as sign-off S7, and the top's are those of run R9
-(commit 55553d3), signed off as sign-off S9 with that partition inside it.
-Each table and figure below names the run that it comes from. The outline,
-the pins and the placed blocks were read from the two final databases with
-``make block-pins``. The clock figures come from sign-off S9's timing and
-clock checks and from ``make clock-note``, which times both levels flat from
-their final netlists and the final stage's extraction. The flat timing
-figures come from the project's own checks on run R9's final databases, and
-the scan chains were traced in the same databases with
-``scripts/sim_scan.tcl``. Both runs were built stage by stage. A release run
-of ``make signoff`` from a clean checkout has yet to reproduce them, and its
-figures will replace these.
+The figures measured on the layout come from release 1.0, that is from run
+R10, one ``make signoff THREADS=8`` on a clean checkout of commit 98b4211,
+and from its sign-off S10 of both levels. Each table and figure below names
+the run that it comes from. The outline, the pins and the placed blocks were
+read from the two final databases with ``make block-pins``. The clock figures
+come from sign-off S10's timing and clock checks and from ``make clock-note``,
+which times both levels flat from their final netlists and the final stage's
+extraction. The flat timing figures come from the project's own checks in
+run R10, and the scan chains were traced in the same databases with
+``scripts/sim_scan.tcl``.
 
 Outline and placement
 ---------------------
@@ -34,13 +30,13 @@ cover the outline alone, so the notch is free on every layer. Place the hit
 finder in the notch and let your placer accept the overlap of the two bounding
 boxes.
 
-The table gives the placement in run R9's final top. The outline and the
+The table gives the placement in run R10's final top. The outline and the
 macros' places are those of run S4. Each partition is now 734.16 um wide, in
 place of run S4's 703.8 um, and the hub strip beside them is 299.64 um wide,
 as Torbernite-HCM floorplan, clocking and power (Outline and regions) gives
 it, so the bitmap and charge columns kept their places.
 
-.. list-table:: Placed blocks (run R9)
+.. list-table:: Placed blocks (run R10)
    :header-rows: 1
    :widths: 34 18 48
 
@@ -70,7 +66,7 @@ Pins
 Every signal pin is 0.8 um deep, on a routing track of its layer. Bus bits are
 spread evenly over the span given, in bit order.
 
-.. list-table:: Signal pins (run R9)
+.. list-table:: Signal pins (run R10)
    :header-rows: 1
    :widths: 34 20 10 36
 
@@ -144,7 +140,7 @@ arrival at its port registers, so you must clock the hit finder's, the
 packer's and the APB requester's registers at that arrival after the edge at
 the pin, not at the pin's own arrival.
 
-.. list-table:: Clock figures (sign-off S9 and run R9, ns)
+.. list-table:: Clock figures (sign-off S10 and run R10, ns)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -189,14 +185,14 @@ the pin, not at the pin's own arrival.
      - 1.628
      - 1.076
 
-The slews at the pins and the mean arrivals come from sign-off S9's timing
-reports and its clock check, on the sign-off's extraction of run R9's top.
+The slews at the pins and the mean arrivals come from sign-off S10's timing
+reports and its clock check, on the sign-off's extraction of run R10's top.
 The table gives both edges of ``clk``, because the rising edge clocks the
 registers and the lockup latches between the levels are open while ``clk`` is
 low. The arrivals at the partitions' clock pins, the latencies and the
-insertion delay come from the flat sessions of ``make clock-note`` on run R9's
-top and sign-off S7's partition, and the worst slew at a register's clock pin
-from the flat clock-slew check among run R9's own checks. Sign-off S9 reads
+insertion delay come from the flat sessions of ``make clock-note`` on run R10's
+top and sign-off S10's partition, and the worst slew at a register's clock pin
+from the flat clock-slew check among run R10's own checks. Sign-off S10 reads
 that slew as 143.2 ps at tt_025C_1v80, against its limit of 150 ps. Across
 both levels the skew is 0.542 ns at ss_100C_1v60 and 0.156 ns at
 ff_n40C_1v95, within the specification's 0.70 ns. The timing views carry the
@@ -275,7 +271,7 @@ is the capture cycle of a scan test. Your test controller must change
 and modes) allows, so it pauses both clocks around each change between shift
 and capture.
 
-.. list-table:: Chains (run R9's top, sign-off S7's partition)
+.. list-table:: Chains (run R10's top, sign-off S10's partition)
    :header-rows: 1
    :widths: 10 10 20 60
 
@@ -321,7 +317,7 @@ straps where they meet the outline. Each pin is 3.2 um wide and 1.6 um deep.
 The straps of each net are 54.4 um apart, and ``VGND`` and ``VPWR`` alternate
 27.2 um apart.
 
-.. list-table:: Supply pins (run R9)
+.. list-table:: Supply pins (run R10)
    :header-rows: 1
    :widths: 20 20 60
 
@@ -343,11 +339,11 @@ configuration name them, so the drop in your grid up to them comes on top of
 it. The split of the budget and the macro power that it assumes are in
 Torbernite-HCM budgets (IR drop). The supply pins are those of run S4.
 
-In sign-off S9, with ideal supplies at these 150 points, the static drop
+In sign-off S10, with ideal supplies at these 150 points, the static drop
 inside the top is at most 0.27% on ``VGND`` (4.89 mV, at ``u_bitmap_u``) and
 0.25% on ``VPWR`` (4.54 mV, at ``u_bitmap_v``), against the top's share of
 2.0%. Both figures are estimates, because they rest on the SRAMs' power (see
-Estimates). Inside the partition, sign-off S7 reads at most 0.010% against its
+Estimates). Inside the partition, sign-off S10 reads at most 0.010% against its
 share of 1.0%.
 
 Timing views
@@ -381,10 +377,10 @@ three corners, each in a session of its own.
        names the partition and the SRAMs as cells.
 
 Setup is signed off at ss_100C_1v60 and hold at ff_n40C_1v95, both with 5%
-OCV, and tt_025C_1v80 serves the clock-pin slew and power. Sign-off S9 gives
+OCV, and tt_025C_1v80 serves the clock-pin slew and power. Sign-off S10 gives
 the top a worst setup slack of +0.352 ns and a worst hold slack of +0.066 ns
-over both modes and all three corners, and sign-off S7 gives the partition
-+0.432 ns and +0.020 ns. Timed flat across both levels, run R9's own checks
+over both modes and all three corners, and sign-off S10 gives the partition
++0.432 ns and +0.020 ns. Timed flat across both levels, run R10's own checks
 give +0.396 ns of setup at ss_100C_1v60 and +0.031 ns of hold at
 ff_n40C_1v95 in mode ``func``. Both setup figures of the top run through an
 SRAM and are estimates (see Estimates).
@@ -398,10 +394,10 @@ estimate. That holds for the block's worst setup path, the read-modify-write
 budget, and every arc of the top's Liberty view whose path passes through a
 macro. The worst setup path runs from the ``window_ready`` output of
 ``u_partition_3`` to the read select ``csb1`` of the bitmap SRAM
-``u_bitmap_u``, with +0.352 ns in sign-off S9 and +0.396 ns in the flat timing
-of run R9's own checks.
+``u_bitmap_u``, with +0.352 ns in sign-off S10 and +0.396 ns in the flat timing
+of run R10's own checks.
 
-Power and the static IR drop are estimates too. In sign-off S9 each SRAM counts
+Power and the static IR drop are estimates too. In sign-off S10 each SRAM counts
 with the power that its Liberty view gives under the workload's activity,
 about 3.1 mW for each bitmap macro and 3.0 mW for each charge macro, and the
 specification's limits of 4 mW for each bitmap macro and 2 mW for each charge

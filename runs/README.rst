@@ -389,17 +389,72 @@ corner, see the budgets document).
      - DRC and LVS pass; no open net; no antenna net
      - 353,019
      - R9_top_signed_off.rst
+   * - R10
+     - 98b4211 (release 1.0: ``make signoff THREADS=8`` on a clean clone)
+     - hcm_partition
+     - final, GDS, views and hand-off; every database byte-identical to run R7's
+     - +0.429 (final stage)
+     - 0
+     - +0.031 (final stage)
+     - 0
+     - 0 markers; no antenna net
+     - 212,058
+     - R10_release_1_0.rst
+   * - R10
+     - 98b4211 (release 1.0, the same run)
+     - hcm
+     - final, GDS and hand-off; every database byte-identical to run R9's
+     - +0.360 (final stage)
+     - 0
+     - +0.077 (final stage)
+     - 0
+     - 0 markers; no antenna net
+     - 353,019
+     - R10_release_1_0.rst
+   * - S10
+     - 98b4211 (layout and run, within run R10)
+     - hcm_partition
+     - full sign-off with --record, SIGNOFF PASS; then --release, SIGNOFF PASS
+     - +0.432
+     - 0
+     - +0.020
+     - 
+     - DRC and LVS pass; no antenna net
+     - 212,058
+     - R10_release_1_0.rst
+   * - S10
+     - 98b4211 (layout and run, within run R10)
+     - hcm
+     - full sign-off with --record, SIGNOFF PASS; then --release, SIGNOFF PASS
+     - +0.352
+     - 0
+     - +0.066
+     - 
+     - DRC and LVS pass; no open net; no antenna net
+     - 353,019
+     - R10_release_1_0.rst
+   * - T10
+     - 98b4211 with the clock tree's cells fixed in place at global routing (not committed), on run R10's tree
+     - hcm_partition
+     - trial at 4 threads, final stage; own skew 0.337 ns at slow (0.507 ns in run R10); 29 pins over their slew limit (``scan_mode`` to the clock gates); not signed off
+     - +0.346 (final stage)
+     - 0
+     - +0.077 (final stage)
+     - 0
+     - 0 markers; no antenna net
+     - 211,887
+     - R10_release_1_0.rst
+
 The layout pictures are ``hcm_place.png`` and ``hcm_partition_place.png``
 (cell density after detailed placement) and ``hcm_final.png`` and
-``hcm_partition_final.png`` (after routing). The top's placement picture is
-run R8's (with the port buffers in the channel rows at the west edge; run R9
-starts from that placement) and its picture after routing run R9's final
-top; the partition's after routing is run R7's and after placement run
-R6's, all drawn with the logic cells alone (no fill, tap or diode cells).
+``hcm_partition_final.png`` (after routing), drawn with the logic cells alone
+(no fill, tap or diode cells). Each is byte-identical to the picture that the
+release run R10 drew at the same stage (``3_place.png`` and ``6_final.png``
+of each level); they were first committed from runs R6 to R9.
 The worst setup paths after placement are in ``hcm_place_setup.txt`` and
 ``hcm_partition_place_setup.txt``. The sign-off's worst setup and hold
-paths are in ``hcm_worst_setup.txt`` and ``hcm_worst_hold.txt`` (sign-off
-S9) and ``hcm_partition_worst_setup.txt`` and
-``hcm_partition_worst_hold.txt`` (each file names its run).
+paths are in ``hcm_worst_setup.txt``, ``hcm_worst_hold.txt``,
+``hcm_partition_worst_setup.txt`` and ``hcm_partition_worst_hold.txt``, from
+sign-off S10 in the release run R10 (each file names its run).
 runs/signoff.csv holds the figures that the last full sign-off of each level
 recorded.

@@ -11,84 +11,66 @@ cluster with charge-weighted centroids. It is a hierarchical sky130hd block at
 
 ![Top level after routing](runs/hcm_final.png)
 
-The top after routing (run R9, signed off in sign-off S9): the density of its logic cells, without
-fill, tap and diode cells, with the four partitions in the west column
-(green), the hub strip east of them, the three bitmap SRAMs in a column and
-the four charge SRAMs beside them and under the notch (blue), and the pins in
-red (inputs) and cyan (outputs). The partition after routing (run R7) is in
-runs/hcm_partition_final.png.
+The top after routing in release 1.0: the density of its logic cells, without
+fill, tap and diode cells, with the four partitions in the west column (green),
+the hub strip east of them, the three bitmap SRAMs in a column and the four
+charge SRAMs beside them and under the notch (blue), and the pins in red
+(inputs) and cyan (outputs). The release run R10 drew it byte for byte as
+committed. The partition after routing is in runs/hcm_partition_final.png.
 
-## Status
+## Release 1.0
 
-Both levels are signed off, each from a build made stage by stage; no clean
-`make signoff` has been run yet.
+Release 1.0 is commit 98b4211. One `make signoff THREADS=8` on a clean
+checkout of that commit (run R10, runs/R10_release_1_0.rst) built both levels
+from the RTL to GDS, wrote the hand-off views, and ended with
+`SIGNOFF PASS hcm_partition` and `SIGNOFF PASS hcm` (sign-off S10, with
+`--record`). The project's own checks and both simulations passed in the same
+run, and `signoff run --release` then gave `SIGNOFF PASS` on both levels (28
+and 31 items). The block is signed off
+at the specification's targets. Commits after 98b4211 change documents only.
 
-The partition: run R7 (runs/R7_antennas_and_electrical.rst) finished it with
-antenna rounds after detailed routing and an ECO that repairs slew and
-capacitance, and its sign-off S7 gives `SIGNOFF PASS hcm_partition` (27
-items pass; setup +0.432 ns, hold +0.020 ns), and the same command passes
-again on that layout at commit 4d5908e (28 items). Reruns of its antenna rounds
-and ECO at commits 77b5c7b, a0d859c and e98c294 wrote databases
-byte-identical to S7's. A trial `make signoff THREADS=8` on a clean clone of
-commit 4d5908e, stopped before its end, rebuilt the partition byte-identical
-to S7 from synthesis to its final database and views (the GDS and SPEF differ
-in their date stamps alone), and the top byte-identical to run R9 from
-synthesis to its final database. Its hand-off step failed on the abstract,
-as found and fixed in commit 73fc04c, and it was stopped in the sign-off
-runs when the work landed. No clean `make signoff` has reached its end yet.
+The release run rebuilt every database of both levels byte for byte as the
+stage-by-stage runs R7 (partition) and R9 (top) had written them, so the
+sign-offs S7 and S9 and the figures below agree with it exactly. The GDS and
+SPEF files differ from theirs only in their date stamps.
 
-The top: run R9 (runs/R9_top_signed_off.rst) built it again from its clock
-tree on run R8's placement, at commit 55553d3, and its sign-off S9 gives
-`SIGNOFF PASS hcm` (31 items pass; setup +0.352 ns, hold +0.066 ns). It
-fixed the causes of run R8's misses: a buffer beside each SRAM input that stood far from its driver (run R8's SRAM nets carried 865
-antenna diodes, and one write-data pin read 0.91 ns of slew), the top's tree
-balanced 0.06 ns ahead of the partitions' registers for the lateness that
-routing adds to it (skew across both levels 0.524 ns, against 0.651 ns in
-run R8), and an antenna round that stops on DRT-1231 (a pin without an
-access point) runs again with the wires of the named cell's nets destroyed,
-in place of run R8's move of the cell, which had left six nets open. Its
-routed layout began the ECO at +0.211 ns of setup, +0.061 ns of hold and 8
-slew pins, and one ECO round took it to +0.388 ns, +0.075 ns and none.
+Each figure below comes from run R10 at commit 98b4211. Figures that rest on
+the SRAMs' timing are estimates, because the macros have typical-only views.
 
-Each figure below names its run (runs/README.rst) and the commit it was made
-from. Figures that rest on the SRAMs' timing are estimates, because the
-macros have typical-only views.
-
-| target | limit | measured | run, commit | state |
-|---|---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | 12.5 ns, slack >= 0 | partition +0.432 ns (sign-off S7); top +0.352 ns (sign-off S9; +0.360 ns by the flow), flat across both levels +0.396 ns (own check, the flow's extraction); figures through the SRAMs are estimates | S7 at 78344b3 (partition); S9 (run R9) at 55553d3 (top) | met |
-| hold at ff_n40C_1v95 and tt_025C_1v80, 50 ps uncertainty | slack >= 0 | partition +0.020 ns (sign-off S7); top +0.066 ns (sign-off S9), flat +0.031 ns (own check) | S7; S9 (run R9) at 55553d3 | met |
-| APB clock, scan shift | 25 MHz, 20 MHz | timed in both modes at every corner at both levels (`slack` passes); flat shift setup +18.891 ns, hold +0.031 ns | S9 / R9 at 55553d3 | met |
-| port delays (hits, points, APB) | 5.0, 6.25, 16 ns | every item of `constrained` passes at both levels | S7, S9 | met |
-| throughput, `bench_cycles_per_slice` | at most 8 | 8.000 (sweep across the sector 8.323, no goal) | S9 | met |
-| slice close to window load | at most 13 cycles | 12 (RTL assertion, every bench run) | B1 at e02f046 | met |
-| partition cells (WIRES_PER_CYCLE 8) | about 18,000 planned | 19,616 after synthesis | S4 at 102173a | recorded |
-| top cells | about 17,000 planned | 27,300 after synthesis (the merger's register stage added 2,140); 27,191 with the isolated-run rule | S4 at 0d88fac; R5 at 46876b6 | recorded, over plan |
-| partition utilization | 50% | 51.0% on the routed partition of run R7 (final stage, and the own check in run R9) | R7 at 78344b3; own check, R9 | met |
-| channels between partitions | at most 40 um | 40.0 um, own check | R9 | met |
-| tap arrivals | within 0.15 ns | 0.017 ns at slow, 0.007 ns at fast (flat, extracted) | own check, R9 at 55553d3 | met |
-| insertion delay | at most 6.0 ns | 5.111 ns at slow, midway (5.366 ns to the latest register's late arrival), flat, extracted | own check, R9 | met |
-| skew across both levels | at most 0.7 ns | 0.542 ns at slow, 0.156 ns at fast (flat, extracted; 0.524 ns at slow by the flow); the partition's own skew is 0.507 ns at slow | own check, R9 | met, 158 ps of margin |
-| clock-pin slew at typical | 150 ps (sign-off) | both levels pass `clocks`; the top's worst register clock pin 143.2 ps at typical (sign-off S9), 0.234 ns at slow (own check) | S7, S9, R9 | met |
-| slew and capacitance limits | Liberty and SDC | partition: none over (sign-off S7); top: none over at any corner (sign-off S9; worst slew at slow 0.527 ns for 0.75 at ``u_charge_2.u_macro/addr0[8]``); 8 slew pins on the routed top before its ECO (189 in run R8) | S7; S9, R9 | met |
-| antenna rules | none broken | partition: none (sign-off S7); top: none (sign-off S9); 235 nets after detailed routing, none after three antenna rounds, 64 from the ECO's round, none after its two antenna rounds (flow) | S7; S9, R9 | met |
-| DRC and LVS | clean | partition clean (S7); top clean (S9; the top reads the partition as a black box that passed its own run, and 0 of 36,873 signal nets open) | S7, S9 | met |
-| hold buffers | under 8% of cell area | partition 0.65% (129 of 138 on the neighbour links), top 0.22% (77 cells, 55 on scan paths) | own check, R9 | met |
-| static IR drop | 3% per rail (2.0% top, 1.0% partition) | partition 0.010% (S7); top 0.27% (VGND; 0.25% VPWR), an estimate, since the SRAMs' power is what their views state | S7, S9 | met |
-| RTL coverage | 90% of lines and of branches | top 100% and 99.2%; partition 100% and 100% | S9, S7 | met |
-| scan chains | 4 per partition, 8 at the top, no mixed clocks, lockup latches between levels | every chain of both placed netlists shifts its pattern out unchanged, in CI | CI at b000854 | met |
-| no unknown control output after reset (four-state) | none | none, in CI | CI at b000854 | met on RTL |
-| mutants | 26 of 30, 14 of 20 caught | top 29 of 30 and 19 of 20 (survivors 4 and 90, argued unkillable in runs/B1_bench.rst); partition 30 of 30 and 20 of 20 | S9 (top); S7 (partition) | met |
-| any power-up state (gate-level simulation) | every run passes from random starts | both levels pass `gatesim` | S7, S9 | met |
-| power at tt_025C_1v80 on the workload | reported | top 76.7 mW with the partitions, partition 2.9 mW (SRAM power is an estimate) | S9, S7 | recorded |
+| target | limit | measured in run R10 | state |
+|---|---|---|---|
+| core clock at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | 12.5 ns, slack >= 0 | partition +0.432 ns; top +0.352 ns (sign-off); flat across both levels +0.396 ns at slow, +3.892 ns at fast; paths through the SRAMs are estimates | met |
+| hold at ff_n40C_1v95 and tt_025C_1v80, 50 ps uncertainty | slack >= 0 | partition +0.020 ns; top +0.066 ns (sign-off); flat +0.031 ns at fast, +0.230 ns at slow | met |
+| APB clock, scan shift | 25 MHz, 20 MHz | timed in both modes at every corner at both levels (`slack` passes); flat shift setup +18.891 ns at slow, hold +0.031 ns at fast | met |
+| port delays (hits, points, APB) | 5.0, 6.25, 16 ns | every item of `constrained` passes at both levels | met |
+| throughput, `bench_cycles_per_slice` | at most 8 | 8.000 (sweep across the sector 8.323, no goal) | met |
+| slice close to window load | at most 13 cycles | 12 (RTL assertion, every testbench run) | met |
+| partition cells (WIRES_PER_CYCLE 8) | about 18,000 planned | 19,616 after synthesis | recorded |
+| top cells | about 17,000 planned | 27,180 after synthesis (the merger's register stage and the isolated-run rule) | recorded, over plan |
+| partition utilization | 50% | 51.0% (own check) | met |
+| channels between partitions | at most 40 um | 40.0 um (own check) | met |
+| tap arrivals | within 0.15 ns | 0.017 ns at slow, 0.007 ns at fast (flat, extracted) | met |
+| insertion delay | at most 6.0 ns | 5.111 ns at slow midway (5.366 ns to the latest register's late arrival), 1.820 ns at fast | met |
+| skew across both levels | at most 0.7 ns | 0.542 ns at slow, 0.156 ns at fast (flat, extracted); the partition's own skew is 0.507 ns at slow | met, 158 ps of margin |
+| clock-pin slew at typical | 150 ps | both levels pass `clocks`; the top's worst register clock pin 143.2 ps (sign-off), 0.234 ns at slow (own check) | met |
+| slew and capacitance limits | Liberty and SDC | none over at any corner at either level (sign-off); the top's worst slew at slow 0.527 ns for 0.75 at ``u_charge_2.u_macro/addr0[8]`` | met |
+| antenna rules | none broken | none at either level (sign-off) | met |
+| DRC and LVS | clean | both levels clean; the top reads the partition as a black box that passed its own run, and 0 of 36,873 signal nets are open | met |
+| hold buffers | under 8% of cell area | partition 0.65% (138 cells, 129 on the neighbour links), top 0.22% (77 cells, 55 on scan paths) | met |
+| static IR drop | 3% per rail (2.0% top, 1.0% partition) | partition 0.010%; top 0.27% on `VGND`, 0.25% on `VPWR`, an estimate, since the SRAMs' power is what their views state | met |
+| RTL coverage | 90% of lines and of branches | top 100% and 99.2%; partition 100% and 100% | met |
+| scan chains | 4 per partition, 8 at the top, no mixed clocks, lockup latches between levels | every chain of both placed netlists shifts its pattern out unchanged | met on the placed netlists |
+| no unknown control output after reset (four-state) | none | none | met on RTL |
+| mutants | 26 of 30, 14 of 20 caught | top 29 of 30 and 19 of 20 (survivors 4 and 90, argued unkillable in runs/B1_bench.rst); partition 30 of 30 and 20 of 20 | met |
+| any power-up state (gate-level simulation) | every run passes from random starts | both levels pass `gatesim` | met |
+| power at tt_025C_1v80 on the workload | reported | top 76.7 mW with the partitions, partition 2.9 mW (SRAM power is an estimate) | recorded |
 
 ### Flat assembly
 
 Both levels timed together from their final netlists and the final stages'
-extraction (run R9's top with sign-off S7's partition), by the project's own
-checks (flat timing at commit 747f848, the clock figures at 4d5908e), in mode `func` and `shift` with propagated clocks,
-5% OCV and the specification's uncertainties. Setup figures through the SRAMs
-are estimates.
+extraction in run R10, by the project's own checks (`make own-checks`), in
+mode `func` and `shift` with propagated clocks, 5% OCV and the specification's
+uncertainties. Setup figures through the SRAMs are estimates.
 
 | figure | ss_100C_1v60 | ff_n40C_1v95 | limit |
 |---|---|---|---|
@@ -100,11 +82,52 @@ are estimates.
 | insertion delay, midway (late) | 5.111 ns (5.366 ns) | 1.820 ns (1.911 ns) | 6.0 ns |
 | skew across both levels | 0.542 ns | 0.156 ns | 0.7 ns |
 
-Static IR drop (sign-off S9 and S7, estimates through the SRAMs' power): top
-0.27% on `VGND` and 0.25% on `VPWR` (limit 2.0%), partition 0.010% (limit
-1.0%). Hold cells take 0.22% of the top's cell area and 0.65% of the
-partition's (limit 8%), and the partition's utilization is 51.0% (target
-50%), by the own checks of run R9 at 4d5908e.
+Static IR drop (sign-off, estimates through the SRAMs' power): top 0.27% on
+`VGND` and 0.25% on `VPWR` (limit 2.0%), partition 0.010% (limit 1.0%). Hold
+cells take 0.22% of the top's cell area and 0.65% of the partition's (limit
+8%), and the partition's utilization is 51.0% (target 50%).
+
+### Release note
+
+Release 1.0 contains:
+
+- the RTL of the top and the partition (frozen from commit 525d575, with the
+  isolated-run rule of run R5), the reference model, its cases and the
+  self-checking testbench;
+- the constraints of both levels in modes `func` and `shift`, and the flow
+  that builds both levels to GDS from make, ECO and antenna rounds included;
+- the hand-off views of both levels (`make handoff`): GDS, LEF abstract,
+  Liberty at three corners, netlists, SPEF at three corners and the SDC of
+  each mode;
+- the specification, the interface, floorplan, budget and integration
+  documents, and the note of tap arrivals and hold fixes from the release run.
+
+What stays open in 1.0:
+
+- The partition's own clock skew is 0.507 ns at the slow corner (0.223 ns on
+  the tree's placement estimate). The cause is the trunk of the row group's
+  tree, which the global-route stage's antenna repair moves off met3 and met4
+  (runs/R10_release_1_0.rst). The skew across both levels meets its limit with
+  158 ps of margin. Fixing the tree's cells in place cut the partition's skew
+  to 0.337 ns in trial T10, but left the `scan_mode` net to the clock gates
+  over its slew limit, so it is not in 1.0.
+- That `scan_mode` net is the partition's closest to a limit in 1.0 too: the
+  test enable of `u_row_group.u_high_gate` reads 1.437 ns of slew for 1.5 at
+  ss_100C_1v60.
+- One of the top's 17,590 equivalence compare points
+  (`u_merger.spare_point[7]`) rests on 20,000 random cycles rather than a
+  proof, and equivalence is checked with `scan_en` low.
+- The scatter's read side has no placement guide, so the worst setup path of
+  the top, from `u_partition_3/window_ready` to the read select of
+  `u_bitmap_u`, crosses the die in repeaters (+0.352 ns, an estimate on the
+  SRAMs' typical-only views).
+- An ECO round whose router stops on DRT-1231 fails the stage and names the
+  cells. Unlike the antenna rounds, the ECO has no second try in a session of
+  its own. No ECO round of the release stopped so.
+- The scan simulation runs on the placed netlists, and the four-state reset
+  simulation on the RTL. Neither runs on the final netlists.
+- The SRAMs have typical-only timing and power views, so every figure through
+  them is an estimate.
 
 ## RTL freeze
 
@@ -164,17 +187,18 @@ checks (`make own-checks`: flat timing of both levels from their final
 netlists and extraction in both modes, tap arrivals, insertion delay and skew
 across the levels, clock-path slew, hold-buffer share, partition utilization
 and channels, each also run on a bad input), and both simulations. Items that
-are not met yet stand in signoff/pending with their figures. Every run in
-runs/ from run R5 on was made at `THREADS=8`, make's default, which
-`make signoff` uses; detailed routing depends on the thread count, so a run at
-another count may differ slightly. On 8 threads the partition's detailed
-routing takes about 61 minutes and the top's about 19 (run R9). After detailed
-routing, and again at the end of the ECO, each level runs antenna rounds
-(diodes by `repair_antennas`, then the router's full schedule, each round in
-an OpenROAD session of its own); `PARTITION_ANTENNA_ROUNDS` and
+are not met yet stand in signoff/pending with their figures; it is empty in
+release 1.0. Every run in runs/ from run R5 on was made at `THREADS=8`,
+make's default, which `make signoff` uses, except trial T10 (4 threads); detailed routing depends on the
+thread count, so a run at another count may differ slightly. At that count the
+release run R10 took 3 hours 43 minutes to the end of the top's final
+stage and 4 hours 36 minutes in all, with the partition's detailed routing about 42
+minutes and the top's about 29 (some stages shared the machine with a second
+run). After detailed routing, and again at the end of the ECO, each level runs
+antenna rounds (diodes by `repair_antennas`, then the router's full schedule,
+each round in an OpenROAD session of its own); `PARTITION_ANTENNA_ROUNDS` and
 `TOP_ANTENNA_ROUNDS` override the number of rounds after detailed routing (0
-leaves them out). Runs R7 to R9 were made stage by stage, not by one
-`make signoff`, and no clean-checkout run of them has been made.
+leaves them out).
 
 ## Hand-off views
 
@@ -186,10 +210,9 @@ into `build/handoff/hcm_partition/` and `build/handoff/hcm/`, and a SHA-256
 list of each folder beside it. `make signoff` runs it after the final stages.
 Each corner's timing view and each mode's constraints are written by
 `scripts/handoff_views.tcl` in an OpenROAD session of its own, and the target
-fails if any file is missing or empty. To write the views of databases built
-elsewhere, copy them into `build/` in the same layout and keep make from
-rebuilding them, as was done for run S4 and again for run R9's top with sign-off S7's
-partition (commit 73fc04c, every file written):
+fails if any file is missing or empty. In the release run R10 it wrote 16
+files for each level. To write the views of databases built elsewhere, copy
+them into `build/` in the same layout and keep make from rebuilding them:
 
     make handoff THREADS=3 -o build/hcm_partition/6_final.odb -o build/hcm/6_final.odb \
         -o build/hcm_partition/6_final.gds -o build/hcm_partition/final/views.done -o build/hcm/sram/views.done
