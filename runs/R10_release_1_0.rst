@@ -331,8 +331,9 @@ item   state after run R10
 11     done in run R5
 12     answered in run R7, not changed: no placement guide for the
        scatter's read side
-13     CI of commit 98b4211 passed in 694 s, under the 20 minutes that it
-       aims at
+13     CI of commit 98b4211 passed in 694 s, and a dry run of ``.ci/run``
+       on a clean clone of commit 85d94b0 at 3 threads in 757 s, under
+       the 20 minutes that CI aims at
 =====  ==================================================================
 
 Not run, or open
