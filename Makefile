@@ -360,3 +360,4 @@ FORCE:
 -include sims.mk
 -include signoff.mk
 -include handoff.mk
+-include eco.mk
