@@ -117,7 +117,9 @@ core reset is the only exception.
 
 Every point of a slice leaves before any point of a later slice, and slices
 leave in tick order. Within a slice, points leave in the order in which their
-clusters close (specification, Clustering).
+clusters close (specification, Clustering). A point whose summed charge is
+below ``CHARGE_MIN`` is cut (specification, Points). It never appears at the
+port and needs no transfer, and the points that are sent keep their order.
 
 If you hold ``point_ready`` low, the merger stops and the slices behind it keep
 their ring slots. Hits still go into free slots, but once a word needs a slot
@@ -158,11 +160,12 @@ follows.
      - read
      - write
    * - read
-     - ``ID`` and the six counters
+     - ``ID`` and the seven counters
      - current value
      - ``apb_slverr``, no effect
    * - read, write
-     - ``CONTROL`` bit 0, ``OFFSET_U``, ``OFFSET_V``, ``OFFSET_Y``
+     - ``CONTROL`` bit 0, ``OFFSET_U``, ``OFFSET_V``, ``OFFSET_Y``,
+       ``CHARGE_MIN``
      - last value written, offsets sign-extended from bit 8
      - sets the field
    * - write 1 to start
@@ -233,8 +236,8 @@ accepted.
      - as for ``rst_n``
      - as for ``presetn`` until it is released, then as for ``rst_n``
 
-Because a core reset clears the registers, you must write the offsets and the
-tolerance again after it.
+Because a core reset clears the registers, you must write the offsets, the
+tolerance and ``CHARGE_MIN`` again after it.
 
 After ``rst_n`` rises, the core leaves reset two ``clk`` edges later and then
 clears every bitmap word before ``hit_ready`` rises. The ``pclk`` side
@@ -341,6 +344,13 @@ ports, the table says that the order is free.
    * - an APB read of a counter against an update of that counter
      - The value read includes every update made before the ``clk`` cycle in
        which the core performs the read, and none made in that cycle or after.
+   * - an APB read of ``POINTS_CUT`` against a cut
+     - The rule of the row above applies. A point cut in ``clk`` cycle ``t``
+       is in the value read if the core performs the read in cycle ``t+2`` or
+       later, and not in it if the core performs the read in cycle ``t+1`` or
+       earlier. Seen from the APB port, a cut counted before the access begins
+       is always read and one made after the access completes never is. For a
+       cut made during the access, the order is free.
    * - an APB write against ``rst_n``
      - The access ends by phase, as in `Reset during an APB access`_. The
        register holds its reset value after the reset in either case.
@@ -365,9 +375,39 @@ ports, the table says that the order is free.
    * - a write to the tolerance bit against slices in flight
      - The new setting applies to the slices whose scan starts after the core
        performs the write.
+   * - a write to ``CHARGE_MIN`` against a point being formed
+     - If the core performs the write in ``clk`` cycle ``t``, ``CHARGE_MIN``
+       holds the new value from cycle ``t+1``. A point judged in cycle ``t`` or
+       earlier is judged against the old value, and one judged in cycle
+       ``t+1`` or later against the new value. A point that waits at the
+       divider's output behind a full output stage is judged when it leaves,
+       against the value held then. Seen from the APB port, every point judged
+       before the access begins sees the old value and every point judged
+       after ``apb_ready`` sees the new one. For a point judged during the
+       access, the order is free.
+   * - a cut point against a low ``point_ready``
+     - While the output stage holds two sent points, the merger stops and the
+       cut point waits at the divider's output in order, like any point
+       (specification, Merger). It is dropped and counted in the first cycle
+       in which the output stage can take a point again, the cycle after the
+       next transfer. While the output stage has room, a cut point behind sent
+       points is dropped at once without waiting for ``point_ready``.
+   * - ``rst_n`` against a point that waits to be cut
+     - The reset clears the merger's pipeline, so the point is neither sent
+       nor counted. ``CHARGE_MIN`` and ``POINTS_CUT`` return to 0, and no
+       point is cut until you write ``CHARGE_MIN`` again.
+   * - ``presetn`` alone against a point that waits to be cut, with
+       ``CHARGE_MIN`` set
+     - The core is not reset. ``CHARGE_MIN`` keeps its value, the point is cut
+       and counted, and ``POINTS_CUT`` goes on counting. If a write of
+       ``CHARGE_MIN`` is in flight when ``presetn`` asserts, the threshold is
+       its old value or the complete new one, as for any APB write against
+       ``presetn``, and cuts follow whichever value it holds.
 
 The core performs an APB access at some point between the access's setup
 phase and its completion, so which hits and slices a configuration write
 reaches is not defined at the ports. For a defined result, change the offsets
 and the tolerance only while the block is idle, with no hit sent since the last
-marker and every closed slice scanned.
+marker and every closed slice scanned. If every point must be judged against
+one threshold, write ``CHARGE_MIN`` only while no closed slice is left in the
+merger.

@@ -7,16 +7,19 @@ TPC. Hits from the two induction planes (U and V) and the collection plane (Y),
 is closed, its three bitmaps are read out and split into four windows of 64
 collection wires. Four identical partitions AND each collection wire against
 the crossing induction wires, encode runs of coincident crossing positions and
-queue them. A merger joins runs across wires into clusters and sends one 64-bit
-point per cluster, with charge-weighted centroids.
+queue them. A merger joins runs across wires into clusters and forms one 64-bit
+point per cluster, with charge-weighted centroids. Points whose summed charge
+lies below a programmable threshold are cut as noise, and the others are sent
+to the packer.
 
 The block is built in sky130hd at 80 MHz as two levels: the top ``hcm`` and
 the hardened partition ``hcm_partition``, which is placed four times as
 ``u_partition_0`` to ``u_partition_3`` in wire order.
 
-This document is the plan of record. The behaviour that you see at the ports
-and registers, including the outcome wherever two requests meet, is given in
-the interface description (Torbernite-HCM interface). The reference model in
+This document is the plan of record for release 1.1, which is register map
+revision 2. The behaviour that you see at the ports and registers, including
+the outcome wherever two requests meet, is given in the interface description
+(Torbernite-HCM interface). The reference model in
 ``model/`` computes the points of a hit stream exactly as described here.
 
 Clocks and sizes
@@ -286,7 +289,8 @@ step 1 closes several clusters, they close oldest first. A cluster therefore
 holds at most one run per wire, on consecutive wires, and two clusters are
 never merged.
 
-Each closed cluster gives one point, in the order in which clusters close.
+Each closed cluster forms one point, in the order in which clusters close. The
+point is then sent or cut, as described under `Points`_.
 
 Charge code
 -----------
@@ -385,6 +389,16 @@ For a cluster with runs ``r`` on wires ``y_r``, with decoded charges
      - table full: the cluster was closed to make room in the table
    * - ``[0]``
      - span: the cluster was closed at 16 wires
+
+Clusters with a small summed charge are noise, for example crosstalk between
+induction wires, and the packer should not receive them. A point whose ``Q``
+(``point_data[22:7]``, unsigned) is below ``CHARGE_MIN[15:0]`` is cut. A cut
+point never reaches the point port and is not counted in ``POINTS_SENT``, but
+in ``POINTS_CUT``. A point whose ``Q`` equals ``CHARGE_MIN`` is sent.
+
+With ``CHARGE_MIN`` at 0 the block behaves as release 1.0 at its ports and in
+every release 1.0 register other than ``ID``. Because every decoded charge is
+at least 2 (see `Charge code`_), the values 1 and 2 cut nothing either.
 
 Memories
 --------
@@ -551,8 +565,8 @@ Merger
 The merger takes one run per cycle. For each run it reads the wire's charge
 code on port 1 of its charge macro, waiting when the scatter uses that port,
 and accumulates ``Q``, ``SW`` and ``SP``. One pipelined divider forms both
-centroids, so a point leaves every 2 cycles at most. A slice is finished for
-the ring when the merger has read every charge code of the slice.
+centroids, so a point is formed every 2 cycles at most. A slice is finished
+for the ring when the merger has read every charge code of the slice.
 
 The cluster table decides on a run from registered inputs only. A record is
 compared with the open clusters when it enters the two-entry buffer, and the
@@ -561,6 +575,22 @@ one cycle later, so the entries' clock gates are enabled from flops. The run
 that follows sees that decision through a bypass, and the list of closes for
 the close queue is formed from the registered decision. None of this changes
 the timing at the ports.
+
+The output stage holds at most two sent points, in the point register and its
+spare. While both are full, the merger's pipeline stops (``advance`` low), so
+every point at the divider's output waits there in order.
+
+The charge cut is made where a point leaves the divider. A point is judged in
+the cycle in which its position quotient leaves the divider and the output
+stage takes it (``point_formed``), which is the cycle in which a sent point is
+loaded into the point register or the spare. If ``Q`` is below ``CHARGE_MIN``
+in that cycle, the point is dropped instead of loaded and the cut strobe
+``point_cut`` is high for that cycle.
+
+A cut point takes its two divisions like a sent point but never occupies the
+point register or the spare. It never stalls the merger or the scan, so slices
+whose every point is cut pass at one slice per 8 cycles, as in `Rates`_, with
+``point_valid`` low.
 
 APB bridge and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -583,7 +613,7 @@ reset until the ``pclk`` side takes it (a qualified crossing).
    * - 0x000
      - ``ID``
      - read
-     - 0x48434D01
+     - 0x48434D02
      - identification
    * - 0x004
      - ``CONTROL``
@@ -605,6 +635,11 @@ reset until the ``pclk`` side takes it (a qualified crossing).
      - read, write
      - 0
      - the same for Y
+   * - 0x014
+     - ``CHARGE_MIN``
+     - read, write
+     - 0
+     - ``[15:0]`` smallest summed charge ``Q`` that a sent point may carry
    * - 0x020
      - ``HITS_ACCEPTED``
      - read
@@ -635,19 +670,31 @@ reset until the ``pclk`` side takes it (a qualified crossing).
      - read
      - 0
      - points transferred on the point port
+   * - 0x038
+     - ``POINTS_CUT``
+     - read
+     - 0
+     - points cut for a summed charge below ``CHARGE_MIN``
+
+Release 1.0 (revision 1, ``ID`` 0x48434D01) has neither ``CHARGE_MIN`` nor
+``POINTS_CUT``, and treats 0x014 and 0x038 as unmapped addresses.
 
 Counters are 32 bits and wrap. ``POINTS_SENT`` counts a point in the cycle
-after its transfer. A counter read returns every update made
-before the ``clk`` cycle in which the core performs the read, and none made in
-that cycle or later. Bits not listed read as 0 and are ignored on write. An
-access to any other address, including one with ``apb_addr[1:0]`` nonzero, or
-a write to a read-only register, completes with ``apb_slverr`` and has no
-effect.
+after its transfer, and ``POINTS_CUT`` counts a point in the cycle after the
+one in which ``point_cut`` is high. Both strobes are registered once at the top
+(``point_sent`` and ``point_removed``) before they reach the counters. A
+counter read returns every update made before the ``clk`` cycle in which the
+core performs the read, and none made in that cycle or later. Bits not listed
+read as 0 and are ignored on write. An access to any other address, including
+one with ``apb_addr[1:0]`` nonzero, or a write to a read-only register,
+completes with ``apb_slverr`` and has no effect.
 
 A new offset applies to hits that the scatter handles after the core performs
 the write. A new tolerance applies to slices whose scan starts after it. Change
 either only while the block is idle (no hit since the last marker and every
-closed slice sent) if you need a defined result.
+closed slice sent) if you need a defined result. How a write of
+``CHARGE_MIN`` meets the points being formed is given in the interface
+description (Where requests meet).
 
 Clocks, resets and modes
 ------------------------
@@ -677,7 +724,8 @@ the same from any power-up state. The RTL assertions are checked only while
 both ``rst_n`` and the synchronized core reset are high.
 
 An APB reset alone clears the request and control flops of the ``pclk`` side
-of the bridge and drops its request.
+of the bridge and drops its request. The core is not reset, so its registers
+and counters keep their values and it goes on working.
 A write that had already reached the core may still take effect, so that
 outcome is free, but the register then holds either its old or its complete
 new value. After ``presetn`` is released, the ``pclk`` side starts no access
@@ -800,8 +848,9 @@ slice that it closes, so markers are taken at most every second cycle.
      - a closed cluster becomes visible in the close queue
    * - R+4 onwards
      - one close is drained every 2 cycles into the divider (wire, then
-       position); each division takes 7 cycles, and the point leaves through
-       the output flops about 13 cycles after the decision that closed it
+       position); each division takes 7 cycles, and the point is loaded into
+       the output flops, or cut, about 13 cycles after the decision that
+       closed it
 
 Rates
 -----
@@ -809,7 +858,8 @@ Rates
 One slice takes 8 cycles of the bitmap ports when closed slices are queued.
 The partitions test ``WIRES_PER_CYCLE`` collection wires per cycle, so a light
 slice takes ``64 / WIRES_PER_CYCLE`` steps. The merger takes one run per cycle
-and gives one point per 2 cycles. Hits are sustained at about 32 per 40 cycles.
+and forms one point per 2 cycles, sent or cut. Hits are sustained at about 32
+per 40 cycles.
 
 The throughput figure ``cycles_per_slice`` comes from the testbench's workload
 run. It writes 32 slices of one isolated crossing each, at the same wire and

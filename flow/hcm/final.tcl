@@ -46,7 +46,25 @@ set taps [report_taps final $build/6_final.taps.rpt hcm_partition clk $tap_sprea
 set failed [report_cross_level final $build/6_final.levels.rpt hcm_partition clk $taps $insertion \
     $cross_level_skew_limit $insertion_delay_limit]
 report_hold_buffers final hold $hold_buffer_limit_pct
-report_utilization final
+
+# Report the logic's area and density over the rows. The layout is filled by now, so fill, tap and
+# diode cells are left out, or the density would read 100%.
+set rows 0.0
+foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set rows [expr {$rows + [$box dx] / 1000.0 * [$box dy] / 1000.0}]
+}
+set logic_cells 0
+set logic_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || $name in $fill_cells || $name eq $kit_tap_cell || [string match *__diode_* $name]} continue
+    incr logic_cells
+    set logic_area [expr {$logic_area + [$master getWidth] / 1000.0 * [$master getHeight] / 1000.0}]
+}
+puts [format "final: rows %.0f um2, %d logic cells of %.0f um2 without fill, tap and diode cells, density %.1f%%" \
+    $rows $logic_cells $logic_area [expr {100.0 * $logic_area / $rows}]]
 
 # Picture and GDS. The partitions come from their own GDS once they are routed.
 save_picture $build/6_final.shapes $build/6_final.png
