@@ -379,19 +379,23 @@ ports, the table says that the order is free.
      - If the core performs the write in ``clk`` cycle ``t``, ``CHARGE_MIN``
        holds the new value from cycle ``t+1``. A point judged in cycle ``t`` or
        earlier is judged against the old value, and one judged in cycle
-       ``t+1`` or later against the new value. A point that waits at the
-       divider's output behind a full output stage is judged when it leaves,
-       against the value held then. Seen from the APB port, every point judged
+       ``t+1`` or later against the new value. A point that waits in the
+       divider behind a full output stage is judged when it leaves, against
+       the value held then. Seen from the APB port, every point judged
        before the access begins sees the old value and every point judged
        after ``apb_ready`` sees the new one. For a point judged during the
        access, the order is free.
    * - a cut point against a low ``point_ready``
-     - While the output stage holds two sent points, the merger stops and the
-       cut point waits at the divider's output in order, like any point
-       (specification, Merger). It is dropped and counted in the first cycle
-       in which the output stage can take a point again, the cycle after the
-       next transfer. While the output stage has room, a cut point behind sent
-       points is dropped at once without waiting for ``point_ready``.
+     - While the output stage holds two sent points, the merger stops and
+       every division in the divider keeps its stage, so a cut point waits in
+       order like any point (specification, Merger). It is judged and dropped
+       when its position quotient reaches the divider's output while the
+       output stage has room. That is the second cycle after the transfer that
+       empties the spare at the earliest, and one cycle later for each empty
+       stage ahead of it in the divider. ``POINTS_CUT`` counts it two cycles
+       after that. While the output stage has room, a cut point behind sent
+       points is dropped as soon as it leaves the divider, without waiting for
+       ``point_ready``.
    * - ``rst_n`` against a point that waits to be cut
      - The reset clears the merger's pipeline, so the point is neither sent
        nor counted. ``CHARGE_MIN`` and ``POINTS_CUT`` return to 0, and no

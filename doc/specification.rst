@@ -396,8 +396,10 @@ induction wires, and the packer should not receive them. A point whose ``Q``
 point never reaches the point port and is not counted in ``POINTS_SENT``, but
 in ``POINTS_CUT``. A point whose ``Q`` equals ``CHARGE_MIN`` is sent.
 
-With ``CHARGE_MIN`` at 0 the block behaves as release 1.0 at its ports and in
-every release 1.0 register other than ``ID``. Because every decoded charge is
+With ``CHARGE_MIN`` at 0 the block behaves as release 1.0 at the hit and point
+ports and in every release 1.0 register other than ``ID``. Reads of 0x014 and
+0x038 and writes of 0x014, which release 1.0 ends with ``apb_slverr``, now
+complete normally. Because every decoded charge is
 at least 2 (see `Charge code`_), the values 1 and 2 cut nothing either.
 
 Memories
@@ -577,8 +579,9 @@ the close queue is formed from the registered decision. None of this changes
 the timing at the ports.
 
 The output stage holds at most two sent points, in the point register and its
-spare. While both are full, the merger's pipeline stops (``advance`` low), so
-every point at the divider's output waits there in order.
+spare. While both are full, the merger's pipeline stops (``advance`` low), and
+every division in the divider keeps its stage, so the points behind wait in
+order.
 
 The charge cut is made where a point leaves the divider. A point is judged in
 the cycle in which its position quotient leaves the divider and the output
