@@ -35,9 +35,9 @@ $(HANDOFF)/stamps/hcm: $(TOP)/6_final.odb $(TOP_FINAL) $(PARTITION)/6_final.gds 
 # One corner of a level: the timing view, then the constraints of each mode, each in a session of
 # its own. $(1) level, $(2) corner, $(3) extra environment
 define handoff_corner
-	$(call run,handoff-$(1)-$(2)-view,$(HANDOFF)/logs/$(1)_$(2)_view.log,env LEVEL=$(1) $(3) HANDOFF_CORNER=$(2) HANDOFF_MODE=view HANDOFF_OUT=$(HANDOFF)/$(1) openroad -no_init -exit scripts/handoff_views.tcl)
-	$(call run,handoff-$(1)-$(2)-func,$(HANDOFF)/logs/$(1)_$(2)_func.log,env LEVEL=$(1) $(3) HANDOFF_CORNER=$(2) HANDOFF_MODE=func HANDOFF_OUT=$(HANDOFF)/$(1) openroad -no_init -exit scripts/handoff_views.tcl)
-	$(call run,handoff-$(1)-$(2)-shift,$(HANDOFF)/logs/$(1)_$(2)_shift.log,env LEVEL=$(1) $(3) HANDOFF_CORNER=$(2) HANDOFF_MODE=shift HANDOFF_OUT=$(HANDOFF)/$(1) openroad -no_init -exit scripts/handoff_views.tcl)
+	$(call run,handoff-$(or $(4),$(1))-$(2)-view,$(HANDOFF)/logs/$(or $(4),$(1))_$(2)_view.log,env LEVEL=$(1) $(3) HANDOFF_CORNER=$(2) HANDOFF_MODE=view HANDOFF_OUT=$(HANDOFF)/$(or $(4),$(1)) openroad -no_init -exit scripts/handoff_views.tcl)
+	$(call run,handoff-$(or $(4),$(1))-$(2)-func,$(HANDOFF)/logs/$(or $(4),$(1))_$(2)_func.log,env LEVEL=$(1) $(3) HANDOFF_CORNER=$(2) HANDOFF_MODE=func HANDOFF_OUT=$(HANDOFF)/$(or $(4),$(1)) openroad -no_init -exit scripts/handoff_views.tcl)
+	$(call run,handoff-$(or $(4),$(1))-$(2)-shift,$(HANDOFF)/logs/$(or $(4),$(1))_$(2)_shift.log,env LEVEL=$(1) $(3) HANDOFF_CORNER=$(2) HANDOFF_MODE=shift HANDOFF_OUT=$(HANDOFF)/$(or $(4),$(1)) openroad -no_init -exit scripts/handoff_views.tcl)
 endef
 
 # Fails unless the folder $(2) holds every file of level $(1), none of them empty, and no other
@@ -52,18 +52,19 @@ define handoff_check
 endef
 
 # The views of a level's three corners, its extraction and its GDS, checked complete. $(1) level,
-# $(2) build folder, $(3) extra environment, $(4) what its GDS must hold
+# $(2) build folder, $(3) extra environment, $(4) what its GDS must hold, $(5) output folder if not
+# the level's
 define handoff_level
-	@rm -rf $(HANDOFF)/$(1) $(HANDOFF)/logs/$(1)_* && mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs
-	$(call handoff_corner,$(1),slow,$(3))
-	$(call handoff_corner,$(1),typical,$(3))
-	$(call handoff_corner,$(1),fast,$(3))
-	@$(foreach corner,$(CORNERS),cp $(2)/6_final_$(corner).spef $(HANDOFF)/$(1)/$(1)_$(call liberty_corner,$(corner)).spef && ) true
-	$(call run,handoff-$(1)-gds,$(HANDOFF)/logs/$(1)_gds.log,python3 scripts/handoff_gds.py $(2)/6_final.gds $(1) $(HANDOFF)/$(1)/$(1).gds $(4))
-	$(call handoff_check,$(1),$(HANDOFF)/$(1))
-	@cd $(HANDOFF)/$(1) && sha256sum $(call handoff_files,$(1)) > ../$(1).sha256
-	@echo "handoff: $(1): $(words $(call handoff_files,$(1))) files in $(HANDOFF)/$(1), hashes in $(HANDOFF)/$(1).sha256"
-	@cd $(HANDOFF)/$(1) && ls -l $(call handoff_files,$(1)) | awk '{ printf "handoff:   %12d  %s\n", $$5, $$9 }'
+	@rm -rf $(HANDOFF)/$(or $(5),$(1)) $(HANDOFF)/logs/$(or $(5),$(1))_* && mkdir -p $(HANDOFF)/$(or $(5),$(1)) $(HANDOFF)/logs
+	$(call handoff_corner,$(1),slow,$(3),$(5))
+	$(call handoff_corner,$(1),typical,$(3),$(5))
+	$(call handoff_corner,$(1),fast,$(3),$(5))
+	@$(foreach corner,$(CORNERS),cp $(2)/6_final_$(corner).spef $(HANDOFF)/$(or $(5),$(1))/$(1)_$(call liberty_corner,$(corner)).spef && ) true
+	$(call run,handoff-$(or $(5),$(1))-gds,$(HANDOFF)/logs/$(or $(5),$(1))_gds.log,python3 scripts/handoff_gds.py $(2)/6_final.gds $(1) $(HANDOFF)/$(or $(5),$(1))/$(1).gds $(4))
+	$(call handoff_check,$(1),$(HANDOFF)/$(or $(5),$(1)))
+	@cd $(HANDOFF)/$(or $(5),$(1)) && sha256sum $(call handoff_files,$(1)) > ../$(or $(5),$(1)).sha256
+	@echo "handoff: $(or $(5),$(1)): $(words $(call handoff_files,$(1))) files in $(HANDOFF)/$(or $(5),$(1)), hashes in $(HANDOFF)/$(or $(5),$(1)).sha256"
+	@cd $(HANDOFF)/$(or $(5),$(1)) && ls -l $(call handoff_files,$(1)) | awk '{ printf "handoff:   %12d  %s\n", $$5, $$9 }'
 	@touch $@
 endef
 
@@ -74,6 +75,21 @@ $(HANDOFF)/hcm_partition.done: $(HANDOFF)/stamps/hcm_partition
 $(HANDOFF)/hcm.done: $(HANDOFF)/stamps/hcm
 	$(call handoff_level,hcm,$(TOP),PARTITION_VIEWS=$(PARTITION)/final,--block hcm_partition=$(PARTITION)/6_final.gds \
 		--macro sky130_sram_1kbyte_1rw1r_32x256_8 --macro sky130_sram_1kbyte_1rw1r_8x1024_8)
+
+# The ECO's top, from its own routed database, into a folder of its own
+ECO1_TOP := build/hcm_eco1
+ECO1_TOP_FINAL := $(ECO1_TOP)/6_final.v $(ECO1_TOP)/6_final.gds $(foreach corner,$(CORNERS),$(ECO1_TOP)/6_final_$(corner).spef)
+
+.PHONY: handoff-eco1
+handoff-eco1: $(HANDOFF)/hcm_eco1.done
+
+$(HANDOFF)/stamps/hcm_eco1: $(ECO1_TOP)/6_final.odb $(ECO1_TOP_FINAL) $(PARTITION)/6_final.gds $(FINAL_VIEWS) $(SRAM_VIEWS) \
+		flow/hcm/setup.tcl $(TOP_SDC) $(HANDOFF_SCRIPTS) FORCE
+	$(stamp)
+
+$(HANDOFF)/hcm_eco1.done: $(HANDOFF)/stamps/hcm_eco1
+	$(call handoff_level,hcm,$(ECO1_TOP),PARTITION_VIEWS=$(PARTITION)/final HANDOFF_BUILD=$(ECO1_TOP),--block hcm_partition=$(PARTITION)/6_final.gds \
+		--macro sky130_sram_1kbyte_1rw1r_32x256_8 --macro sky130_sram_1kbyte_1rw1r_8x1024_8,hcm_eco1)
 
 
 # The check must fail on a copy of the partition's hand-off with its typical SPEF empty

@@ -183,13 +183,14 @@ utilization-bad:
 	$(call util_bad,tests/cases/util_bad_crowded.tcl,$(OWN_PARTITION_DB),partition,hcm_partition utilization [0-9.]+% is outside)
 	@echo "utilization-bad: the script failed on both bad cases, as it must"
 
-# Sign-off: both levels built to GDS and their routed views, the hand-off views of both final
-# databases, the command in full on the partition and then on the top (whose levels check reads the
-# partition's run), and the own checks. Every part runs even when an earlier one fails; the target
+# Sign-off: both levels built to GDS and their routed views, release 1.0's top and the ECO's top
+# built from it, the hand-off views of every final database, the command in full on the partition,
+# the top and the ECO's top (whose levels checks read the partition's run), the own checks on both
+# tops, and the simulations. Every part runs even when an earlier one fails; the target
 # fails if any did.
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff signoff-partition signoff-top
+.PHONY: signoff signoff-partition signoff-top signoff-release
 
 signoff-partition: final-partition views-final-partition
 	signoff run signoff/hcm_partition.toml -j $(SIGNOFF_CORES) --record
@@ -197,11 +198,31 @@ signoff-partition: final-partition views-final-partition
 signoff-top: final-top
 	signoff run signoff/hcm.toml -j $(SIGNOFF_CORES) --record
 
-signoff: final-partition views-final-partition final-top
+# The ECO's top: the command in full, and the own checks with its netlist, extraction and database
+# in place of release 1.0's top
+.PHONY: signoff-eco1 own-checks-eco1
+
+signoff-eco1: eco1-top
+	signoff run signoff/hcm_eco1.toml -j $(SIGNOFF_CORES) --record
+
+ECO1_OWN := FLAT_TOP_NETLIST=build/hcm_eco1/6_final.v FLAT_TOP_SPEF='build/hcm_eco1/6_final_{role}.spef' \
+	OWN_TOP_DB=build/hcm_eco1/6_final.odb OWN_OUT=build/ownscripts_eco1
+
+own-checks-eco1: eco1-top
+	$(MAKE) --no-print-directory $(ECO1_OWN) flat-timing clock-levels clock-slew hold-share utilization
+
+signoff: final-partition views-final-partition final-top eco1-top
 	@status=0; \
-	for target in handoff signoff-partition signoff-top own-checks sim-scan sim-scan-bad sim-scan-bad-enable sim-reset sim-reset-bad; do \
+	for target in handoff handoff-eco1 signoff-partition signoff-top signoff-eco1 own-checks own-checks-eco1 \
+			sim-scan-final sim-scan-eco1 sim-scan-bad sim-scan-bad-enable sim-scan-bad-final \
+			sim-reset sim-reset-bad sim-reset-eco1 sim-reset-bad-eco1; do \
 		echo "signoff: $$target"; \
 		$(MAKE) --no-print-directory -k $$target || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: one or more parts failed"; exit 1; fi; \
 	echo "signoff: every part passed"
+
+# The release bars on the partition and the ECO's top, each into a folder of its own
+signoff-release:
+	signoff run signoff/hcm_partition.toml -j $(SIGNOFF_CORES) --release --out build/signoff_release/hcm_partition
+	signoff run signoff/hcm_eco1.toml -j $(SIGNOFF_CORES) --release --out build/signoff_release/hcm_eco1

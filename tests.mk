@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test model-test cases-check bench bench-partition mutants coverage bench-coverage-mutants
+.PHONY: test model-test cases-check bench bench-partition mutants coverage bench-coverage-mutants eco1-test
 
 # Check the reference model on its hand-worked examples
 model-test:
@@ -34,3 +34,7 @@ bench-coverage-mutants:
 	signoff run signoff/hcm.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/test_hcm
 
 test: model-test cases-check bench-coverage-mutants bench-partition
+
+# The ECO's patched testbench, coverage and mutants on the patched copy of the RTL
+eco1-test: eco1-source
+	signoff run signoff/hcm_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/test_hcm_eco1

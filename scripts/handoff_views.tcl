@@ -21,6 +21,8 @@ set role $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
 set out $::env(HANDOFF_OUT)
 if {$mode ni {view func shift}} { fail "HANDOFF_MODE $mode is none of view, func, shift" }
+# A routed database other than the level's own, such as an ECO's top
+if {[info exists ::env(HANDOFF_BUILD)]} { set build $::env(HANDOFF_BUILD) }
 set corner [open_final $role]
 file mkdir $out
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation through every chain of a placed level"""
+"""Scan shift simulation through every chain of a level"""
 
 import argparse
 import json
@@ -20,6 +20,8 @@ COMPARED = 512
 TOGGLE = 16
 SEED = 20
 TIMEOUT_S = 1800
+WORK = "build/simscripts"
+STAGES = {"place": "3_place", "final": "6_final"}
 
 
 class Failure(Exception):
@@ -221,7 +223,7 @@ def write_testbench(path, level, ports, clocks, resets, chain_count, cycles, rul
         handle.write("\n".join(lines) + "\n")
 
 
-def enable_rule(level, clocks, periods):
+def enable_rule(level, clocks, periods, design_file):
     """Least time from a change of scan_en to each clock's next rising edge, after the rule of the
     specification (Clocks, resets and modes). The level's functional constraints must time scan_en
     with the same number of periods, or the rule no longer covers them."""
@@ -235,7 +237,7 @@ def enable_rule(level, clocks, periods):
     rule = {}
     for clock in clocks:
         if clock not in periods:
-            raise Failure(f"no period of mode func for clock {clock} in design.json")
+            raise Failure(f"no period of mode func for clock {clock} in {design_file}")
         rule[clock] = ENABLE_PERIODS * periods[clock]
     return rule
 
@@ -290,44 +292,60 @@ def judge(chain, pattern, outputs):
     return compared, wrong, delay
 
 
-def export(level, out):
-    """Write the level's netlist from its placed database and trace its chains"""
-    print(f"sim-scan: {level}: writing the scan netlist and tracing chains, log in {os.path.relpath(out)}/export.log")
-    env = dict(os.environ, LEVEL=level, SCAN_DB=f"build/{level}/3_place.odb", SCAN_OUT=out)
+def sources(level, stage, build, out):
+    """Database whose chains are traced, and the netlist that is simulated by default. At placement the
+    netlist is written from the database. The final netlist is the one that the flow wrote with the
+    final database."""
+    database = f"{build}/{STAGES[stage]}.odb"
+    netlist = f"{build}/6_final.v" if stage == "final" else f"{out}/{level}.v"
+    for path in (database, netlist if stage == "final" else None):
+        if path and not os.path.isfile(path):
+            raise Failure(f"{path} is missing")
+    return database, netlist
+
+
+def export(level, stage, build, out):
+    """Trace the level's chains in its database, and write its netlist at placement"""
+    database, netlist = sources(level, stage, build, out)
+    written = os.path.abspath(netlist) if stage == "place" else ""
+    action = "writing the scan netlist and tracing chains" if written else "tracing chains"
+    print(f"sim-scan: {level}: {action} in {database}, log in {os.path.relpath(out)}/export.log")
+    env = dict(os.environ, LEVEL=level, SCAN_DB=database, SCAN_OUT=out, SCAN_NETLIST=written)
     run(["openroad", "-no_init", "-exit", "scripts/sim_scan.tcl"], f"{out}/export.log", env=env)
     return read_chains(f"{out}/chains.txt")
 
 
-def block_chains(master):
-    """The chains and netlist of a hardened block, from its own export, which is written again if it is
-    missing or older than the block's placed database"""
-    out = os.path.abspath(f"build/{master}/scan_sim")
-    database = f"build/{master}/3_place.odb"
-    if not os.path.isfile(database):
-        raise Failure(f"{database} is missing")
-    files = [f"{out}/{master}.v", f"{out}/chains.txt"]
-    if all(os.path.isfile(path) and os.path.getmtime(path) >= os.path.getmtime(database) for path in files):
+def block_chains(master, stage):
+    """The chains and netlist of a hardened block at the same stage, from the block's own run, which is
+    traced again if it is missing or older than the block's database or netlist"""
+    build = f"build/{master}"
+    out = os.path.abspath(f"{WORK}/scan_{stage}/{master}")
+    database, netlist = sources(master, stage, build, out)
+    inputs = [database] + ([netlist] if stage == "final" else [])
+    files = [f"{out}/chains.txt"] + ([netlist] if stage == "place" else [])
+    newest = max(os.path.getmtime(path) for path in inputs)
+    if all(os.path.isfile(path) and os.path.getmtime(path) >= newest for path in files):
         chains = read_chains(f"{out}/chains.txt")[0]
-        print(f"sim-scan: {master}: reading its chains and netlist from {os.path.relpath(out)}")
+        print(f"sim-scan: {master}: reading its chains from {os.path.relpath(out)}/chains.txt")
     else:
         os.makedirs(out, exist_ok=True)
-        chains = export(master, out)[0]
+        chains = export(master, stage, build, out)[0]
     broken = [chain["index"] for chain in chains if chain["trace"] != "ok" or chain["segments"]]
     if broken:
-        raise Failure(f"{master}: chains {broken} of its own export are broken")
-    return {str(chain["index"]): chain for chain in chains}, f"{out}/{master}.v"
+        raise Failure(f"{master}: chains {broken} of its own trace are broken")
+    return {str(chain["index"]): chain for chain in chains}, netlist
 
 
-def simulate(level, out, netlist, block_netlist, cells, export_only, timing_file):
-    chains, blocks, flops, on_chains = export(level, out)
-    netlist = netlist or f"{out}/{level}.v"
+def simulate(level, stage, build, out, netlist, block_netlist, design_file, cells, export_only, timing_file):
+    chains, blocks, flops, on_chains = export(level, stage, build, out)
+    netlist = netlist or sources(level, stage, build, out)[1]
 
     # Add the blocks' chains that each chain enters
     problems = []
     netlists = []
     inside = {}
     for master in sorted(set(blocks.values())):
-        inside[master], block_file = block_chains(master)
+        inside[master], block_file = block_chains(master, stage)
         netlists.append(block_netlist or block_file)
     used = {segment for chain in chains for segment in chain["segments"]}
     for name, master in sorted(blocks.items()):
@@ -366,13 +384,14 @@ def simulate(level, out, netlist, block_netlist, cells, export_only, timing_file
         return
 
     # Pattern, testbench and simulation
-    with open("design.json") as handle:
+    with open(design_file) as handle:
         design = json.load(handle)
     resets = {entry["port"]: entry["active"] for entry in [design["reset"]] + design.get("more_resets", [])}
     clocks = sorted({entry["port"] for entry in design["clocks"]} | {chain["clock"] for chain in chains})
     periods = {entry["port"]: entry["period_ns"] for entry in design["clocks"]}
     ports = netlist_ports(netlist, level)
-    rule = enable_rule(level, [clock for clock in clocks if any(name == clock for _, name, _ in ports)], periods)
+    rule = enable_rule(level, [clock for clock in clocks if any(name == clock for _, name, _ in ports)], periods,
+                       design_file)
     timing = read_timing(timing_file, rule)
     least = ", ".join(f"{clock} {value:.1f} ns" for clock, value in sorted(rule.items()))
     print(f"sim-scan: {level}: scan_en rises {timing['lead_ns']:.1f} ns before the first shift edge and falls "
@@ -388,7 +407,10 @@ def simulate(level, out, netlist, block_netlist, cells, export_only, timing_file
 
     names = " and ".join(os.path.relpath(path) for path in [netlist] + netlists)
     print(f"sim-scan: {level}: compiling {names} with Icarus, log in {os.path.relpath(out)}/compile.log")
-    run(["iverilog", "-DFUNCTIONAL", "-DUNIT_DELAY=", "-s", "scan_tb", "-o", f"{out}/scan_tb.vvp",
+    # Give the flops a clock-to-output delay of 1 ns and leave every other cell without delay. A clock
+    # edge then reaches every flop in the same time step however deep its branch of the clock tree, and
+    # no flop can sample the new output of the flop before it.
+    run(["iverilog", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-s", "scan_tb", "-o", f"{out}/scan_tb.vvp",
          f"{out}/scan_tb.v", os.path.abspath(netlist), *[os.path.abspath(path) for path in netlists], f"{out}/stubs.v",
          f"{cells}/primitives.v", f"{cells}/sky130_fd_sc_hd.v"], f"{out}/compile.log")
     print(f"sim-scan: {level}: shifting {cycles} cycles at {PERIOD_NS} ns, log in {os.path.relpath(out)}/sim.log")
@@ -455,31 +477,41 @@ def simulate(level, out, netlist, block_netlist, cells, export_only, timing_file
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("levels", nargs="+")
-    parser.add_argument("--out", help="output folder, build/LEVEL/scan_sim by default")
-    parser.add_argument("--netlist", help="simulate this netlist in place of the one written from the database")
+    parser.add_argument("--stage", choices=sorted(STAGES), required=True,
+                        help="place: the placed database and a netlist written from it, as far as CI builds; "
+                        "final: the final database and the final netlist written with it")
+    parser.add_argument("--build", help="build folder of the level, build/LEVEL by default")
+    parser.add_argument("--design", default="design.json", help="design file with the clocks and resets")
+    parser.add_argument("--out", help=f"output folder, {WORK}/scan_STAGE/ and the build folder's name by default")
+    parser.add_argument("--netlist", help="simulate this netlist in place of the level's own")
     parser.add_argument("--block-netlist", help="simulate this netlist for the hardened blocks that chains enter")
-    parser.add_argument("--export-only", action="store_true", help="write the netlist and trace the chains only")
+    parser.add_argument("--export-only", action="store_true", help="trace the chains only")
     parser.add_argument("--enable-timing", help="times of the scan_en changes (lead_ns, capture_ns) in place of the "
                         "least that its rule allows")
     args = parser.parse_args()
+    if args.build and len(args.levels) != 1:
+        parser.error("--build names the folder of one level")
     started = time.time()
 
     failed = []
     cells = os.path.join(os.environ.get("PDK_ROOT", ""), "sky130A/libs.ref/sky130_fd_sc_hd/verilog")
     for level in args.levels:
-        out = os.path.abspath(args.out or f"build/{level}/scan_sim")
+        build = os.path.normpath(args.build or f"build/{level}")
+        out = os.path.abspath(args.out or f"{WORK}/scan_{args.stage}/{os.path.basename(build)}")
         try:
             for tool in ("openroad", "iverilog", "vvp"):
                 if not shutil.which(tool):
                     raise Failure(f"no {tool} on the path")
-            for path in (f"build/{level}/3_place.odb", f"{cells}/primitives.v", f"{cells}/sky130_fd_sc_hd.v"):
+            for path in (args.design, f"{cells}/primitives.v", f"{cells}/sky130_fd_sc_hd.v"):
                 if not os.path.isfile(path):
                     raise Failure(f"{path} is missing")
             for path in (args.netlist, args.block_netlist, args.enable_timing):
                 if path and not os.path.isfile(path):
                     raise Failure(f"{path} is missing")
             os.makedirs(out, exist_ok=True)
-            simulate(level, out, args.netlist, args.block_netlist, cells, args.export_only, args.enable_timing)
+            print(f"sim-scan: {level}: {args.stage} stage of {build}, output in {os.path.relpath(out)}")
+            simulate(level, args.stage, build, out, args.netlist, args.block_netlist, args.design, cells,
+                     args.export_only, args.enable_timing)
         except (Failure, OSError) as error:
             print(f"sim-scan: FAIL {error}")
             failed.append(level)
@@ -488,7 +520,7 @@ def main():
         print(f"sim-scan: FAIL at {' '.join(failed)} after {elapsed:.0f} s")
         sys.exit(1)
     if args.export_only:
-        print(f"sim-scan: netlists written and chains traced at {' '.join(args.levels)}, nothing simulated")
+        print(f"sim-scan: chains traced at {' '.join(args.levels)}, nothing simulated")
     else:
         print(f"sim-scan: PASS at {' '.join(args.levels)} in {elapsed:.0f} s")
 

@@ -1,19 +1,23 @@
-# Scan netlist and chain trace of one placed level
-
-source flow/lib/scan.tcl
+# Scan chain trace of one level
 
 set level $::env(LEVEL)
 set database $::env(SCAN_DB)
 set out $::env(SCAN_OUT)
+set netlist [expr {[info exists ::env(SCAN_NETLIST)] ? $::env(SCAN_NETLIST) : ""}]
 set lockup_latch_pattern sky130_fd_sc_hd__dlxtn_*
 
 set_thread_count 1
 read_db $database
 set block [ord::get_db_block]
+if {[$block getName] ne $level} { error "sim-scan: $database holds [$block getName], not $level" }
+puts "sim-scan: read $database"
 
-# Write the netlist without power pins
-write_verilog $out/$level.v
-puts "sim-scan: wrote $out/$level.v"
+# Write the netlist without power pins. A final database comes with the netlist that the flow wrote
+# from it, which is simulated as it is, so nothing is written then.
+if {$netlist ne ""} {
+    write_verilog $netlist
+    puts "sim-scan: wrote $netlist"
+}
 
 # Blocks whose chains the level's chains may enter
 set blocks {}
@@ -55,6 +59,29 @@ foreach name [lsort $used] {
     puts "sim-scan: stub for $name, [dict size $ports] ports"
 }
 close $stubs
+
+# Port that clocks a pin, through the clock tree's buffers, inverters, delay cells and clock gates.
+# The flow's own search stops at the delay cells that balance the built clock tree.
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *clkp* $master]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[regexp {__(clk)?(buf|inv|dly)} $master]} {
+            set iterm [$inst findITerm A]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
 
 # Scan endpoints reached from a net through buffers, inverters and lockup latches:
 # {kind object inverted latches}, kind flop (at its SCD), block ({inst index}, at a block's
@@ -125,7 +152,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set inverted [expr {$inverted ^ $flip}]
         incr latches [llength $passed]
         foreach latch $passed {
-            set clock [clock_source [$latch findITerm GATE_N]]
+            set clock [clock_port [$latch findITerm GATE_N]]
             if {$clock ni $clocks} { lappend clocks $clock }
         }
         if {$kind eq "block"} {
@@ -137,7 +164,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             }
             lappend used_segments $segment
             lappend segments $segment
-            set clock [clock_source [$inst findITerm clk]]
+            set clock [clock_port [$inst findITerm clk]]
             if {$clock ni $clocks} { lappend clocks $clock }
             set from $segment
             set net [[$inst findITerm "scan_out\[$index\]"] getNet]
@@ -161,7 +188,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set ending "[$object getName] has no rising-edge clock pin"
             break
         }
-        set clock [clock_source $clock_pin]
+        set clock [clock_port $clock_pin]
         if {$clock ni $clocks} { lappend clocks $clock }
         set from [$object getName]
         set net [[$object findITerm Q] getNet]
