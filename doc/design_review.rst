@@ -234,3 +234,61 @@ still takes steps 2 and 3; the specification now says so. The review did not
 check the partition's forming of the low flag, sky130 timing, scan, or reset
 during traffic in simulation.
 
+
+Review of the charge cut (release 1.1)
+--------------------------------------
+
+The charge cut of register map revision 2 (``CHARGE_MIN``, ``POINTS_CUT`` and
+``ID`` 0x48434D02) changes the merger's output and the register map, so it was
+reviewed against the requirements, the specification and the interface
+description alone, by a reviewer who had not written it, with the RTL patch.
+The reviewer simulated the patched RTL against release 1.0's RTL with a
+testbench of the reviewer's own (Icarus, behavioural models of the clock gate
+and the macros). Two faults were shown, both in the documents:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With ``CHARGE_MIN`` 300 and ``point_ready`` held low, the transfer that
+       empties the spare is in cycle 463 and the waiting cut point is dropped
+       in cycle 465, not in 464 as the interface description said: every
+       division keeps its stage while the merger is stopped. With an empty
+       stage ahead of it, the drop came in cycle 489 after a transfer in 486.
+     - moderate
+     - The interface description and the specification (Merger) now say that
+       a cut point is judged when its position quotient leaves the divider
+       with room in the output stage, at the earliest the second cycle after
+       that transfer, one cycle later for each empty stage ahead of it.
+     - ``test=charge_cut_stall``
+   * - C2
+     - Reads of 0x014 and 0x038 and a write of 0x014 end with ``apb_slverr``
+       in release 1.0 and complete in revision 2, while the specification said
+       that ``CHARGE_MIN`` at 0 behaves as release 1.0 at every port.
+     - minor
+     - The specification (Points) limits the claim to the hit and point ports
+       and the release 1.0 registers other than ``ID``, and names the new
+       accesses.
+     - ``test=apb``
+
+These points held in the reviewer's simulation: the register map (``ID``, both
+reset values, ``CHARGE_MIN`` taking ``wdata[15:0]`` alone, ``apb_slverr`` on a
+write of 0x038 or ``ID`` and on the unmapped words around the new ones); the
+cut at the boundary (``Q`` equal to ``CHARGE_MIN`` is sent, one above is cut,
+on one- and two-wire clusters, and a random stream cut at six thresholds gave
+release 1.0's points with ``Q`` at or above the threshold, in order);
+``CHARGE_MIN`` at 0 gave release 1.0's point port cycle for cycle on three
+random streams and the throughput run; 8.0 cycles per slice with every point
+cut, also with ``point_ready`` held low; ``POINTS_CUT`` two cycles after the
+cut; a ``CHARGE_MIN`` write against the points judged around it; and a core
+reset and an APB reset with a cut point waiting. The testbench runs that
+cover these are ``test=charge_cut`` and ``test=charge_cut_stall``. The
+reviewer did not simulate scan, a ``CHARGE_MIN`` write in flight against
+``presetn``, ``rst_n`` in each phase of an access to the new registers, or
+netlist timing of the new comparator.
