@@ -297,7 +297,8 @@ Each partition chain is entered through a lockup latch, open while ``clk``
 is low, so the latch adds no shift cycle and you shift each chain by its
 number of flops. The counts were traced in the final databases with
 ``scripts/sim_scan.tcl`` (``SCAN_DB`` set to each level's final database); the
-scan shift simulation of every chain runs on the placed databases.
+scan shift simulation (``make sim-scan-final``) shifts every chain of both
+levels' final netlists, with the chains traced in the final databases.
 
 Routing layers
 --------------

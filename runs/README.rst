@@ -444,6 +444,61 @@ corner, see the budgets document).
      - 0 markers; no antenna net
      - 211,887
      - R10_release_1_0.rst
+   * - R11
+     - d486178 (release 1.0's flow and RTL; ``make -j2 final-top route-partition THREADS=8`` into an empty build folder)
+     - hcm_partition
+     - final, GDS and views; figures and picture equal to run R10's
+     - +0.429 (final stage)
+     - 0
+     - +0.031 (final stage)
+     - 0
+     - 0 markers; no antenna net
+     - 212,058
+     - R11_rebuild_and_eco1.rst
+   * - R11
+     - d486178, final stage with the report of e47f646 (the same run)
+     - hcm
+     - final and GDS; figures and pictures equal to run R10's
+     - +0.360 (final stage)
+     - 0
+     - +0.077 (final stage)
+     - 0
+     - 0 markers; no antenna net
+     - 353,019
+     - R11_rebuild_and_eco1.rst
+   * - S11
+     - layout of run R11, run at d486178 (partition) and e47f646 (top)
+     - hcm_partition
+     - full sign-off with --record, SIGNOFF PASS; runs/signoff.csv unchanged
+     - +0.432
+     - 0
+     - +0.020
+     - 
+     - DRC and LVS pass; no antenna net
+     - 212,058
+     - R11_rebuild_and_eco1.rst
+   * - S11
+     - layout of run R11, run at e47f646
+     - hcm
+     - full sign-off with --record, SIGNOFF PASS; runs/signoff.csv unchanged
+     - +0.352
+     - 0
+     - +0.066
+     - 
+     - DRC and LVS pass; no open net; no antenna net
+     - 353,019
+     - R11_rebuild_and_eco1.rst
+   * - E1
+     - ECO 1 scripts (first run), on run R11's top
+     - hcm (ECO 1)
+     - netlist patch, placement and repair done; detailed routing of 2,479 nets not finished; not signed off
+     - +0.360 (placement estimate of the new nets)
+     - 0
+     - +0.077 (the same)
+     - 
+     - 41,146 violations after the router's first pass
+     - 
+     - R11_rebuild_and_eco1.rst
 
 The layout pictures are ``hcm_place.png`` and ``hcm_partition_place.png``
 (cell density after detailed placement) and ``hcm_final.png`` and

@@ -59,7 +59,7 @@ the SRAMs' timing are estimates, because the macros have typical-only views.
 | hold buffers | under 8% of cell area | partition 0.65% (138 cells, 129 on the neighbour links), top 0.22% (77 cells, 55 on scan paths) | met |
 | static IR drop | 3% per rail (2.0% top, 1.0% partition) | partition 0.010%; top 0.27% on `VGND`, 0.25% on `VPWR`, an estimate, since the SRAMs' power is what their views state | met |
 | RTL coverage | 90% of lines and of branches | top 100% and 99.2%; partition 100% and 100% | met |
-| scan chains | 4 per partition, 8 at the top, no mixed clocks, lockup latches between levels | every chain of both placed netlists shifts its pattern out unchanged | met on the placed netlists |
+| scan chains | 4 per partition, 8 at the top, no mixed clocks, lockup latches between levels | every chain of both placed netlists shifts its pattern out unchanged; in run R11 (the same databases rebuilt) every chain of both final netlists does too | met |
 | no unknown control output after reset (four-state) | none | none | met on RTL |
 | mutants | 26 of 30, 14 of 20 caught | top 29 of 30 and 19 of 20 (survivors 4 and 90, argued unkillable in runs/B1_bench.rst); partition 30 of 30 and 20 of 20 | met |
 | any power-up state (gate-level simulation) | every run passes from random starts | both levels pass `gatesim` | met |
@@ -129,6 +129,30 @@ What stays open in 1.0:
 - The SRAMs have typical-only timing and power views, so every figure through
   them is an estimate.
 
+## Release 1.1, in progress
+
+Release 1.1 adds a charge cut, register map revision 2 (specification,
+Points and APB bridge and registers). A point whose summed charge `Q` is below
+the new register `CHARGE_MIN` (0x014) never reaches the point port and is
+counted in the new counter `POINTS_CUT` (0x038), and `ID` reads 0x48434D02.
+With `CHARGE_MIN` at 0 the hit and point ports behave exactly as in 1.0. The
+change is an ECO on release 1.0's routed top: release 1.0's RTL and scripts
+stay as they are, the RTL, model and testbench changes are patches in `eco/`
+that `make eco1-source` applies to a copy, and the ECO stage (`make eco1-top`)
+brings the new logic's cones into a copy of the routed top without moving any
+of its cells. It has its own sign-off configuration, `signoff/hcm_eco1.toml`.
+The partition is not changed.
+
+State at this commit (runs/R11_rebuild_and_eco1.rst): the patched testbench,
+coverage and mutants pass (12 runs, 8.000 cycles per slice with and without
+cuts, 100% of lines and 99.2% of branches, 29 of 30 and 19 of 20 mutants), and
+so does the reset simulation on the patched RTL, all in CI. Release 1.0 was
+rebuilt into an empty build folder (run R11) and signed off again with the
+same figures (sign-off S11). The ECO's first run on that top has placed the
+new logic (1,250 cells added, 781 swept, no release cell moved), and its
+detailed routing had not finished. Nothing of the ECO's layout is signed off,
+and 1.1 is not released.
+
 ## RTL freeze
 
 The RTL is frozen from commit 525d575, which registers the merger table's
@@ -166,7 +190,9 @@ synthesized netlist, and runs the project's two simulations: a four-state
 Icarus run in which no control output may be unknown after both resets
 (`scripts/sim_reset.sh`), and a scan shift through every chain of both placed
 netlists that also holds `scan_en` to its rule in the specification
-(`scripts/sim_scan.py`). Each of the project's checks is also run
+(`scripts/sim_scan.py`). It also runs the ECO's patched testbench, coverage
+and mutants (`make eco1-test`) and the reset simulation on the patched RTL.
+Each of the project's checks is also run
 once on a bad input and must fail. The parts that don't depend on each other run at the
 same time, `CI_JOBS` (default 4) of them at most, so the placement of both levels, the
 longest chain, sets the time. `make` alone builds both levels through placement, with
@@ -186,7 +212,11 @@ on `hcm_partition` and then on `hcm` with `--record`, the project's own
 checks (`make own-checks`: flat timing of both levels from their final
 netlists and extraction in both modes, tap arrivals, insertion delay and skew
 across the levels, clock-path slew, hold-buffer share, partition utilization
-and channels, each also run on a bad input), and both simulations. Items that
+and channels, each also run on a bad input), and both simulations. For release
+1.1 it also builds the ECO's top from release 1.0's, and runs `signoff run` on
+`hcm_eco1`, the own checks on the ECO's top, its hand-off views and its scan
+simulation (`make signoff-release` then applies the release bars to
+`hcm_partition` and `hcm_eco1`); this part has not yet run to its end. Items that
 are not met yet stand in signoff/pending with their figures; it is empty in
 release 1.0. Every run in runs/ from run R5 on was made at `THREADS=8`,
 make's default, which `make signoff` uses, except trial T10 (4 threads); detailed routing depends on the
