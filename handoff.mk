@@ -79,6 +79,7 @@ $(HANDOFF)/hcm.done: $(HANDOFF)/stamps/hcm
 # The ECO's top, from its own routed database, into a folder of its own
 ECO1_TOP := build/hcm_eco1
 ECO1_TOP_FINAL := $(ECO1_TOP)/6_final.v $(ECO1_TOP)/6_final.gds $(foreach corner,$(CORNERS),$(ECO1_TOP)/6_final_$(corner).spef)
+$(ECO1_TOP_FINAL): $(ECO1_TOP)/6_final.odb
 
 .PHONY: handoff-eco1
 handoff-eco1: $(HANDOFF)/hcm_eco1.done
