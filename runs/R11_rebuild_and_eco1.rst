@@ -174,3 +174,7 @@ Not done in this run: the ECO's routing, timing rounds, antenna rounds and
 final files; the sign-off of ``hcm_eco1``; the own checks, hand-off views and
 scan simulation of the ECO's top; a ``make signoff`` from a clean checkout.
 Release 1.1 is not made.
+
+CI dry run: ``.ci/run`` on a clean clone of dbf0038 passed in 884 s at 4
+threads on a shared machine, with the ECO's bench, coverage and mutants
+(``SIGNOFF PARTIAL hcm_eco1``, 5 passed) and its reset simulations.
