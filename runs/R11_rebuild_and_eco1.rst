@@ -149,8 +149,8 @@ The slacks after the repair are those of the placement estimate for the new
 nets. The first attempt of this run stopped at once, because the start's SPEF
 names the 781 swept cells and the stage's log check reads those warnings as a
 constraint that names nothing; it was run again. Detailed routing of the 2,479
-nets started with 41,146 violations after its first pass, and was still
-converging when this record was written. On a trial from the top's database
+nets left 41,146 violations after its first pass, 21,560 after its second and
+18,726 after its third, and was still running when this record was written. On a trial from the top's database
 before its timing ECO (``5_route.odb``), the router stopped on DRT-1231 at
 ``u_registers.points_sent[2]/RESET_B``, a release cell whose reset net the new
 flops join, and its second try, in a session of its own with that cell's

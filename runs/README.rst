@@ -489,14 +489,14 @@ corner, see the budgets document).
      - 353,019
      - R11_rebuild_and_eco1.rst
    * - E1
-     - ECO 1 scripts (first run), on run R11's top
+     - dbf0038 (ECO 1's scripts), on run R11's top
      - hcm (ECO 1)
      - netlist patch, placement and repair done; detailed routing of 2,479 nets not finished; not signed off
      - +0.360 (placement estimate of the new nets)
      - 0
      - +0.077 (the same)
      - 
-     - 41,146 violations after the router's first pass
+     - 41,146 violations after the router's first pass, 18,726 after its third
      - 
      - R11_rebuild_and_eco1.rst
 
