@@ -37,7 +37,7 @@ set hold_goal [expr {min($eco_hold_margin, $hold_before)}]
 set needed [expr {$setup < $setup_goal || $hold < $hold_goal || $slew > $slew_before || $cap > $cap_before}]
 if {!$needed || $round > $eco_rounds} {
     puts "eco1_repair: $needed needed, 0 cells"
-    return
+    exit
 }
 
 # The patch's cells are free; the release's cells and the nets that reach no patch cell are held

@@ -6,7 +6,8 @@ source flow/$level/backend.tcl
 source eco/eco1_lib.tcl
 set build $::env(ECO1_BUILD)
 
-# One detailed route in a session of its own. ECO1_REWIRE names cells whose nets lose their wires
+# One detailed route in a session of its own, which ends with exit, since OpenROAD runs a script
+# outside any procedure and refuses return there. ECO1_REWIRE names cells whose nets lose their wires
 # first, after a try that stopped on DRT-1231.
 if {[info exists ::env(ECO1_ROUTE_IN)]} {
     open_stage $::env(ECO1_ROUTE_IN)
@@ -19,7 +20,7 @@ if {[info exists ::env(ECO1_ROUTE_IN)]} {
     set markers [count_markers $report]
     write_db $::env(ECO1_ROUTE_OUT)
     puts "eco1_route: $markers markers"
-    return
+    exit
 }
 
 set started [clock seconds]
