@@ -125,7 +125,6 @@ set taps [report_taps final $build/6_final.taps.rpt hcm_partition clk $tap_sprea
 set failed [report_cross_level final $build/6_final.levels.rpt hcm_partition clk $taps $insertion \
     $cross_level_skew_limit $insertion_delay_limit]
 report_hold_buffers final hold $hold_buffer_limit_pct
-report_utilization final
 lassign [logic_density] area density
 puts [format "eco1: cell area %.0f um2 without fill, tap and diode cells, density %.1f%% of the rows" $area $density]
 set antennas [check_antennas -report_file $build/6_final.antenna.rpt]
