@@ -25,7 +25,7 @@ eco1-source: $(ECO1_SOURCE)/done
 
 # Synthesis of the patched RTL, with the release's script and settings. The copy's stamp hashes the
 # patches and the release's RTL, which decide the copy's content.
-.PHONY: eco1-cones eco1-patch eco1-route eco1-timing eco1-antennas eco1-top eco1-diff-bad eco1-chains
+.PHONY: eco1-cones eco1-patch eco1-route eco1-timing eco1-antennas eco1-top eco1-diff-bad eco1-chains eco1-frozen
 
 $(ECO1)/stamps/synth: $(ECO1_SOURCE)/done $(ECO1)/stamps/source flow/lib/synth.tcl flow/lib/abc.script flow/lib/kit.tcl \
 		flow/hcm/setup.tcl FORCE
@@ -157,3 +157,8 @@ eco1-chains: $(ECO1)/6_final.odb
 			chain, clock[chain], length_of[1, chain], length_of[2, chain] }' \
 		$(ECO1)/chains_start/chains.txt $(ECO1)/chains_final/chains.txt | sort -k3n
 	@grep -h '^flops' $(ECO1)/chains_start/chains.txt $(ECO1)/chains_final/chains.txt
+
+# The except list of signoff/hcm_eco1.toml, written from the final step's removed cells and new clock
+# sinks; ECO1_FROZEN_CHECK=--check only says whether the committed list is current
+eco1-frozen: $(ECO1)/6_final.odb
+	$(PYTHON_EXE) eco/frozen_except.py signoff/hcm_eco1.toml $(ECO1)/eco1_removed.txt $(ECO1)/eco1_clock_sinks.txt $(ECO1_FROZEN_CHECK)
