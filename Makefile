@@ -23,11 +23,12 @@ PARTITION_VIEWS := $(PARTITION)/hcm_partition.lef $(foreach corner,$(CORNERS),$(
 all: place-partition views-partition place-top
 
 # A stage reruns when the content of its inputs changes. Its stamp lists their hashes and is
-# rewritten only when one of them differs, so dates alone never trigger a run.
+# rewritten only when one of them differs, so dates alone never trigger a run. The new list has a
+# name of its own in each shell, since make signoff builds the ECO beside other targets.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ echo '$(strip $(1))'; sha256sum $(filter-out FORCE,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+	@list=$@.new.$$$$; { echo '$(strip $(1))'; sha256sum $(filter-out FORCE,$^); } > $$list; \
+	if cmp -s $$list $@; then rm $$list; else mv $$list $@; echo "stamp: $@ changed"; fi
 endef
 
 # Runs one tool, keeps its log and prints its summary lines and the time taken. A constraint that

@@ -211,11 +211,22 @@ ECO1_OWN := FLAT_TOP_NETLIST=build/hcm_eco1/6_final.v FLAT_TOP_SPEF='build/hcm_e
 own-checks-eco1: eco1-top
 	$(MAKE) --no-print-directory $(ECO1_OWN) flat-timing clock-levels clock-slew hold-share utilization
 
-signoff: final-partition views-final-partition final-top eco1-top
-	@status=0; \
-	for target in handoff handoff-eco1 signoff-partition signoff-top signoff-eco1 own-checks own-checks-eco1 \
-			sim-scan-final sim-scan-eco1 sim-scan-bad sim-scan-bad-enable sim-scan-bad-final \
-			sim-reset sim-reset-bad sim-reset-eco1 sim-reset-bad-eco1; do \
+# Release 1.0's checks run while the ECO is built from its top; the ECO's checks follow. Targets
+# that copy the ECO's source (sim-reset-eco1) wait for the ECO, so that no two makes build the same file.
+SIGNOFF_ECO1_LOG := build/signoff_eco1_top.log
+
+signoff: final-partition views-final-partition final-top
+	@status=0; mkdir -p build; \
+	echo "signoff: eco1-top, in the background, log in $(SIGNOFF_ECO1_LOG)"; \
+	$(MAKE) --no-print-directory eco1-top > $(SIGNOFF_ECO1_LOG) 2>&1 & eco=$$!; \
+	for target in handoff signoff-partition signoff-top own-checks sim-scan-final sim-scan-bad sim-scan-bad-enable \
+			sim-scan-bad-final sim-reset sim-reset-bad; do \
+		echo "signoff: $$target"; \
+		$(MAKE) --no-print-directory -k $$target || { echo "signoff: $$target FAILED"; status=1; }; \
+	done; \
+	if wait $$eco; then grep -E '^eco1: (eco1-[a-z]+ done|cells|nets|setup|hold)' $(SIGNOFF_ECO1_LOG); \
+	else tail -20 $(SIGNOFF_ECO1_LOG); echo "signoff: eco1-top FAILED"; status=1; fi; \
+	for target in handoff-eco1 signoff-eco1 own-checks-eco1 sim-scan-eco1 sim-reset-eco1 sim-reset-bad-eco1; do \
 		echo "signoff: $$target"; \
 		$(MAKE) --no-print-directory -k $$target || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \
