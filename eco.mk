@@ -90,7 +90,8 @@ $(ECO1)/eco1_patch.odb: $(ECO1)/stamps/patch
 
 eco1-patch: $(ECO1)/eco1_patch.odb
 
-# Detailed routing of the touched nets, a second try in a session of its own after DRT-1231
+# Detailed routing of the touched nets, a second try in a session of its own after DRT-1231. Markers
+# left are routed anew at the start of the timing step.
 $(ECO1)/stamps/route: $(ECO1)/eco1_patch.odb eco/eco1_route.tcl $(ECO1_SCRIPTS) FORCE
 	$(stamp)
 
@@ -100,7 +101,7 @@ $(ECO1)/eco1_route.odb: $(ECO1)/stamps/route
 eco1-route: $(ECO1)/eco1_route.odb
 
 # Extraction and timing of the routed patch, with repair rounds while the new logic misses the margins
-$(ECO1)/stamps/timing: $(ECO1)/eco1_route.odb eco/eco1_timing.tcl eco/eco1_route.tcl $(ECO1_SCRIPTS) FORCE
+$(ECO1)/stamps/timing: $(ECO1)/eco1_route.odb eco/eco1_timing.tcl eco/eco1_route.tcl eco/eco1_clean.tcl eco/eco1_route_clean.tcl $(ECO1_SCRIPTS) FORCE
 	$(stamp)
 
 $(ECO1)/eco1_timing.odb: $(ECO1)/stamps/timing
@@ -109,7 +110,7 @@ $(ECO1)/eco1_timing.odb: $(ECO1)/stamps/timing
 eco1-timing: $(ECO1)/eco1_timing.odb
 
 # Antenna rounds, each in a session of its own
-$(ECO1)/stamps/antennas: $(ECO1)/eco1_timing.odb eco/eco1_antennas.tcl eco/eco1_antenna_round.tcl $(ECO1_SCRIPTS) FORCE
+$(ECO1)/stamps/antennas: $(ECO1)/eco1_timing.odb eco/eco1_antennas.tcl eco/eco1_antenna_round.tcl eco/eco1_clean.tcl eco/eco1_route_clean.tcl $(ECO1_SCRIPTS) FORCE
 	$(stamp)
 
 $(ECO1)/eco1_antennas.odb: $(ECO1)/stamps/antennas

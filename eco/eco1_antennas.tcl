@@ -4,6 +4,7 @@ source flow/lib/load.tcl
 source flow/lib/antennas.tcl
 source flow/$level/backend.tcl
 source eco/eco1_lib.tcl
+source eco/eco1_clean.tcl
 set build $::env(ECO1_BUILD)
 
 # The release's ECO runs two rounds (flow/lib/eco.tcl), each in a session of its own. A round whose
@@ -38,7 +39,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     puts "antennas: round $round, $before nets broke the rules, $diodes diodes, $markers markers, $left nets left"
     set current $next
-    if {$markers} { error "eco1: $markers detailed-routing violations in antenna round $round, see [file rootname $next].drc.rpt" }
+    if {$markers} {
+        lassign [clean_sessions $next [file rootname $next].drc.rpt $build/eco1_antenna_round_${round}_clean] markers current
+    }
+    if {$markers} { error "eco1: $markers detailed-routing markers in antenna round $round after the cleanup, see $build" }
     if {!$before || !$left} break
 }
 file copy -force $current $build/eco1_antennas.odb

@@ -129,7 +129,8 @@ lassign [logic_density] area density
 puts [format "eco1: cell area %.0f um2 without fill, tap and diode cells, density %.1f%% of the rows" $area $density]
 set antennas [check_antennas -report_file $build/6_final.antenna.rpt]
 # The newest routing's report is the last routing's
-set reports [glob -nocomplain $build/eco1_route.drc.rpt $build/eco1_round_*.drc.rpt $build/eco1_antenna_round_*.drc.rpt]
+set reports [glob -nocomplain $build/eco1_route.drc.rpt $build/eco1_route_clean_*.drc.rpt $build/eco1_round_*.drc.rpt \
+    $build/eco1_antenna_round_*.drc.rpt]
 if {![llength $reports]} { error "eco1: no detailed-routing report in $build" }
 set last [lindex [lsort -command {apply {{a b} { expr {[file mtime $a] - [file mtime $b]}}}} $reports] end]
 set markers [count_markers $last]
