@@ -347,3 +347,13 @@ proc spread_cells {insts limit} {
     }
     return $moved
 }
+
+# Pins of every net, to find the nets that a patch or a repair touches
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+    }
+    return $pins
+}

@@ -112,11 +112,12 @@ set touched {}
 dict for {name pins} $pins_after {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { dict set touched $name [$block findNet $name] }
 }
-# A full global route with the untouched nets' guides put back, as in the patch (eco/hcm_eco1.tcl)
+# A full global route with the untouched nets' guides put back, as in the patch (eco/hcm_eco1.tcl),
+# whose first routes are kept
 destroy_wires [dict values $touched]
 foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 # Only the touched nets keep these routes, so congestion elsewhere is left to the restored guides
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $build/eco1_round_${round}_global.congestion.rpt
+global_route -congestion_iterations 0 -allow_congestion -congestion_report_file $build/eco1_round_${round}_global.congestion.rpt
 restore_guides $saved_guides $touched
 set stream [open $build/eco1_patch.cells a]
 dict for {name value} $changed {

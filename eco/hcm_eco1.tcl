@@ -107,15 +107,6 @@ proc cone_net {token} {
     }
 }
 
-# Pins of every net, to find the nets that the patch touches
-proc net_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
-    }
-    return $pins
-}
 set pins_before [net_pins]
 
 # Save the release nets' guides, to put them back after the global route of the patch, so that the
@@ -478,8 +469,9 @@ puts "eco1: repair, [llength $opened] more fill cells taken out beside its cells
 # the port buffers; the legalizer may then look further than its default for a free site
 lappend fill_removed {*}[legalize $skip $build/eco1_legalize_repair {600 150}]
 puts "eco1: repair, [llength $repaired] cells added or resized"
+estimate_parasitics -placement
 lassign [worst_slacks] setup hold setup_tns hold_tns
-puts [format "eco1: after the repair, worst setup %.3f ns (TNS %.3f) at slow, worst hold %.3f ns (TNS %.3f) at fast" \
+puts [format "eco1: after the repair on the placement estimate of every net, worst setup %.3f ns (TNS %.3f) at slow, worst hold %.3f ns (TNS %.3f) at fast" \
     $setup $setup_tns $hold $hold_tns]
 report_check_types -max_slew -max_capacitance -violators > $build/eco1_patch.electrical.rpt
 step_time repair $step_started
@@ -516,8 +508,19 @@ close $stream
 if {$guided} {
     destroy_wires [dict values $touched]
     foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
-    # Only the touched nets keep these routes, so congestion elsewhere is left to the restored guides
-    global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $build/eco1_global_route.congestion.rpt
+    # Only the touched nets keep these routes, so congestion elsewhere is left to the restored guides.
+    # The hub overflows once the patch is in, and 50 rounds of rerouting sent 240 of the touched nets
+    # round the die (run E3: up to 7.1 mm of wire for 0.42 mm between the pins, setup -24 ns after
+    # extraction), so the first routes are kept and the router resolves the overflow.
+    global_route -congestion_iterations 0 -allow_congestion -congestion_report_file $build/eco1_global_route.congestion.rpt
+
+    # Timing on the global routes of every net; the start's extraction would hide the touched nets'
+    # new routes
+    estimate_parasitics -global_routing
+    lassign [worst_slacks] setup hold setup_tns hold_tns
+    puts [format "eco1: at global routing, worst setup %.3f ns (TNS %.3f) at slow, worst hold %.3f ns (TNS %.3f) at fast, %d slew pins" \
+        $setup $setup_tns $hold $hold_tns [sta::max_slew_violation_count]]
+    report_setup eco1_global_route $build/eco1_global_route.setup.rpt
     set restored [restore_guides $saved_guides $touched]
     puts "eco1: [dict size $touched] nets to route again, $restored keep their guides and wires"
 } else {
