@@ -101,7 +101,7 @@ $(ECO1)/eco1_route.odb: $(ECO1)/stamps/route
 eco1-route: $(ECO1)/eco1_route.odb
 
 # Extraction and timing of the routed patch, with repair rounds while the new logic misses the margins
-$(ECO1)/stamps/timing: $(ECO1)/eco1_route.odb eco/eco1_timing.tcl eco/eco1_route.tcl eco/eco1_clean.tcl eco/eco1_route_clean.tcl $(ECO1_SCRIPTS) FORCE
+$(ECO1)/stamps/timing: $(ECO1)/eco1_route.odb eco/eco1_timing.tcl eco/eco1_repair_round.tcl eco/eco1_route.tcl eco/eco1_clean.tcl eco/eco1_route_clean.tcl $(ECO1_SCRIPTS) FORCE
 	$(stamp)
 
 $(ECO1)/eco1_timing.odb: $(ECO1)/stamps/timing

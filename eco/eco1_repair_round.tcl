@@ -50,14 +50,23 @@ close $stream
 set saved_guides [save_guides]
 set pins_before [net_pins]
 set places_before [cell_places]
-set held_cells {}
 set free_nets {}
+foreach name [dict keys $free] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] { if {[$iterm getNet] ne "NULL"} { dict set free_nets [[$iterm getNet] getName] 1 } }
+}
+# Release cells are held, except the loads on the free nets, which the resizer must be able to put
+# behind a buffer (a held load stops it with RSZ-3006); any of them that it resizes gets its master
+# back after the repair, as in the patch (eco/hcm_eco1.tcl)
+set loads {}
+foreach name [dict keys $free_nets] {
+    foreach iterm [[$block findNet $name] getITerms] { if {[$iterm isInputSignal]} { dict set loads [[$iterm getInst] getName] 1 } }
+}
+set held_cells {}
 foreach inst [$block getInsts] {
-    if {[dict exists $free [$inst getName]]} {
-        foreach iterm [$inst getITerms] { if {[$iterm getNet] ne "NULL"} { dict set free_nets [[$iterm getNet] getName] 1 } }
-        continue
-    }
-    if {[$inst isDoNotTouch]} continue
+    set name [$inst getName]
+    if {[dict exists $free $name] || [dict exists $loads $name] || [$inst isDoNotTouch]} continue
     $inst setDoNotTouch 1
     lappend held_cells $inst
 }
@@ -77,6 +86,14 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffe
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach inst $held_cells { $inst setDoNotTouch 0 }
 foreach net $held_nets { $net setDoNotTouch 0 }
+set reverted 0
+dict for {name place} $places_before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [dict exists $free $name] || [[$inst getMaster] getName] eq [lindex $place 3]} continue
+    $inst swapMaster [[ord::get_db] findMaster [lindex $place 3]]
+    incr reverted
+}
+puts "eco1: round $round, $reverted resized release cells given their masters back"
 
 # Legalize the new and resized cells among the locked release cells, and fill again
 set changed {}
