@@ -510,6 +510,28 @@ corner, see the budgets document).
      - 22,148 violations after the router's first pass, 149 after its thirteenth
      - 
      - R12_eco1_routing.rst
+   * - E3
+     - a03038c (routing), b15418f (cleanup), on run E2's patch
+     - hcm (ECO 1)
+     - detailed routing, cleanup and first extraction; stopped in the first repair round; not signed off
+     - -24.055 (extracted)
+     - -6,968.7
+     - -0.201 (extracted, fast)
+     - 1,162 gcells (the patch's global route)
+     - 12 markers after the router's 56 passes, 0 after the cleanup
+     - 
+     - R13_eco1_detours.rst
+   * - E4
+     - 4317abb, on run R11's top
+     - hcm (ECO 1)
+     - netlist patch, repair and global route; detailed routing stopped after three passes; not signed off
+     - -7.011 (global routes of every net)
+     - -93.1
+     - -0.111 (the same, fast)
+     - 3,231 gcells
+     - 15,641 violations after the router's third pass
+     - 
+     - R13_eco1_detours.rst
 
 The layout pictures are ``hcm_place.png`` and ``hcm_partition_place.png``
 (cell density after detailed placement) and ``hcm_final.png`` and

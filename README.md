@@ -143,16 +143,21 @@ brings the new logic's cones into a copy of the routed top without moving any
 of its cells. It has its own sign-off configuration, `signoff/hcm_eco1.toml`.
 The partition is not changed.
 
-State at this commit (runs/R11_rebuild_and_eco1.rst): the patched testbench,
-coverage and mutants pass (12 runs, 8.000 cycles per slice with and without
-cuts, 100% of lines and 99.2% of branches, 29 of 30 and 19 of 20 mutants), and
-so does the reset simulation on the patched RTL, all in CI. Release 1.0 was
-rebuilt into an empty build folder (run R11) and signed off again with the
-same figures (sign-off S11). The ECO's second run on that top (run E2,
-runs/R12_eco1_routing.rst, commit a35ada6) placed the new logic (1,208 cells,
-then 1,413 added or resized by the repair, 816 swept, no release cell moved)
-and brought the router from 22,148 violations after its first pass to 149
-after its thirteenth; its detailed routing had not finished when this was written.
+State at this commit (runs/R11_rebuild_and_eco1.rst, runs/R12_eco1_routing.rst
+and runs/R13_eco1_detours.rst): the patched testbench, coverage and mutants
+pass (12 runs, 8.000 cycles per slice with and without cuts, 100% of lines and
+99.2% of branches, 29 of 30 and 19 of 20 mutants), and so does the reset
+simulation on the patched RTL, all in CI. Release 1.0 was rebuilt into an
+empty build folder (run R11) and signed off again with the same figures
+(sign-off S11). The ECO's third run (run E3) routed run E2's patch (1,835
+cells added, 816 swept, no release cell moved) to 12 router markers in 94
+minutes and to none after a cleanup of three nets, but its first extraction
+read -24.055 ns of setup: the patch's global route had sent about 240 of its
+nets round the die. The patch now keeps the global router's first routes and
+times them. In run E4 the patch misses setup by 6.5 ns already on the
+placement estimate and by 7.011 ns on the global routes: the new logic's
+gates stand 100 to 300 um apart after the spread, so the cones need a
+placement that keeps them together before any detailed routing.
 Nothing of the ECO's layout is signed off, and 1.1 is not released.
 
 ## RTL freeze
@@ -215,9 +220,11 @@ checks (`make own-checks`: flat timing of both levels from their final
 netlists and extraction in both modes, tap arrivals, insertion delay and skew
 across the levels, clock-path slew, hold-buffer share, partition utilization
 and channels, each also run on a bad input), and both simulations. For release
-1.1 it also builds the ECO's top from release 1.0's, and runs `signoff run` on
-`hcm_eco1`, the own checks on the ECO's top, its hand-off views and its scan
-simulation (`make signoff-release` then applies the release bars to
+1.1 it also builds the ECO's top from release 1.0's, in the background while
+release 1.0's checks run (its log in `build/signoff_eco1_top.log`), and then
+runs `signoff run` on `hcm_eco1`, the own checks on the ECO's top, its
+hand-off views, its scan simulation and the reset simulation of the patched
+RTL (`make signoff-release` then applies the release bars to
 `hcm_partition` and `hcm_eco1`); this part has not yet run to its end. Items that
 are not met yet stand in signoff/pending with their figures; it is empty in
 release 1.0. Every run in runs/ from run R5 on was made at `THREADS=8`,
