@@ -6,6 +6,13 @@
 # fast-to-typical ratio, 0.684 at ff_n40C_1v95, less 5%, which is what hold sees. Wherever the
 # scaled factor would be milder than the 10% that sign-off asks of a typical-only view, the 10% is
 # kept. scripts/liberty_ratio.py measures both ratios.
+#
+# set_timing_derate takes no corner, so a session that loads the slow and the fast corner together
+# (role slow_fast, the implementation flow's) takes the slow corner's late factors, which setup at
+# the slow corner reads, and the fast corner's early factors, which hold at the fast corner reads.
+# Setup at the fast corner and hold at the slow corner then read stricter factors than their own:
+# a larger late factor delays the SRAMs more, and a smaller early factor makes them earlier and
+# their hold constraints, all -0.056 ns in the typical view, less negative.
 if {![info exists ::env(SIGNOFF_ROLE)]} {
     error "SIGNOFF_ROLE is not set, so the SRAM derate has no corner"
 }
@@ -15,6 +22,12 @@ switch $::env(SIGNOFF_ROLE) {
         set sram_delay_early 0.90
         set sram_check_late 2.24
         set sram_check_early 2.24
+    }
+    slow_fast {
+        set sram_delay_late 2.24
+        set sram_delay_early 0.65
+        set sram_check_late 2.24
+        set sram_check_early 1.10
     }
     fast {
         set sram_delay_late 1.10

@@ -13,7 +13,7 @@ set build $::env(ECO1_BUILD)
 set started [clock seconds]
 
 open_stage $build/eco1_antennas.odb
-set_session_corner slow
+set_session_corner
 set ::clock_tree_built 1
 read_constraints func
 source flow/$level/clock.tcl

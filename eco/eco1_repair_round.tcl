@@ -18,7 +18,7 @@ set_dont_use $kit_dont_use
 set_placement_padding -global -left 1 -right 1
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 set block [ord::get_db_block]
-set_session_corner slow
+set_session_corner
 set ::clock_tree_built 1
 read_constraints func
 extract_and_read $database eco1_round_$round

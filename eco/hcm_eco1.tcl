@@ -37,7 +37,7 @@ set tree [llength [lmap inst [$block getInsts] { expr {[[$inst getMaster] getNam
 puts "eco1: start $start_db, [llength [$block getInsts]] cells, routed $routed, global routes $guided, H-tree buffers $tree"
 
 # Read the start's parasitics where it has them, and take the timing before the patch
-set_session_corner slow
+set_session_corner
 set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement

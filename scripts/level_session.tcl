@@ -14,7 +14,7 @@ proc open_final {role} {
         if {![file exists $file] || [file size $file] == 0} { fail "missing or empty $file" }
     }
     open_stage $::build/6_final.odb [list $role]
-    set_session_corner $role
+    set_session_corner
     set ::clock_tree_built 1
     read_spef $::final_spef
     return $corner

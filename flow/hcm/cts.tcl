@@ -10,7 +10,7 @@ source flow/hcm/tree.tcl
 source flow/$level/backend.tcl
 
 open_stage $build/3_place.odb
-set_session_corner slow
+set_session_corner
 read_constraints func
 source flow/$level/clock.tcl
 set_dont_use $kit_dont_use

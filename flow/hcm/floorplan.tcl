@@ -400,7 +400,7 @@ source flow/lib/report.tcl
 check_supplies
 
 # Constraints as read, and the utilization
-set_session_corner slow
+set_session_corner
 read_constraints func
 report_utilization floorplan
 write_db $build/2_floorplan.odb

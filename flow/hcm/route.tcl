@@ -7,7 +7,7 @@ source flow/lib/route_report.tcl
 source flow/$level/backend.tcl
 
 open_stage $build/5_1_grt.odb
-set_session_corner slow
+set_session_corner
 set ::clock_tree_built 1
 read_constraints func
 source flow/$level/clock.tcl

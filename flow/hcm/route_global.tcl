@@ -9,7 +9,7 @@ source flow/lib/levels.tcl
 source flow/$level/backend.tcl
 
 open_stage $build/4_cts.odb
-set_session_corner slow
+set_session_corner
 set ::clock_tree_built 1
 read_constraints func
 source flow/$level/clock.tcl

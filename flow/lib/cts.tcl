@@ -11,7 +11,7 @@ source flow/lib/levels.tcl
 source flow/$level/backend.tcl
 
 open_stage $build/3_place.odb
-set_session_corner slow
+set_session_corner
 read_constraints func
 source flow/$level/clock.tcl
 set_dont_use $kit_dont_use

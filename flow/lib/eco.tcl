@@ -54,7 +54,7 @@ proc electrical_violations {} {
     return [expr {$::eco_repair_electrical ? $slew + $cap : 0}]
 }
 
-set_session_corner slow
+set_session_corner
 set ::clock_tree_built 1
 extract_database $build/5_route.odb before
 read_parasitics before

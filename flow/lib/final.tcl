@@ -11,7 +11,7 @@ open_stage $build/5_eco.odb
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells $fill_cells $build/6_final.v
-set_session_corner slow
+set_session_corner
 set ::clock_tree_built 1
 read_constraints func
 write_sdc $build/6_final.sdc

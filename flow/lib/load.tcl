@@ -8,10 +8,21 @@ set build build/$level
 source flow/$level/setup.tcl
 set_thread_count $::env(THREADS)
 
-# Report the session's own corner to the constraints, as sign-off does
-proc set_session_corner {role} {
+# Report the session's corners to the constraints. A session of one corner takes its role, as
+# sign-off does. A session that loads the slow and the fast corner together takes the role
+# slow_fast, whose SRAM derates are set for setup at the slow corner and hold at the fast one
+# (constraints/hcm.sram.sdc), since set_timing_derate takes no corner.
+proc set_session_corner {} {
+    set corners $::session_corners
+    if {[llength $corners] == 1} {
+        set role [lindex $corners 0]
+    } elseif {[lsort $corners] eq {fast slow}} {
+        set role slow_fast
+    } else {
+        error "set_session_corner: no role for the corners $corners"
+    }
     foreach {name corner rules} $::kit_corners {
-        if {$name eq $role} { set ::env(SIGNOFF_CORNER) $corner }
+        if {$name eq [lindex $corners 0]} { set ::env(SIGNOFF_CORNER) $corner }
     }
     set ::env(SIGNOFF_ROLE) $role
 }

@@ -5,7 +5,7 @@ source flow/lib/scan.tcl
 source flow/lib/report.tcl
 
 open_stage $build/2_floorplan.odb
-set_session_corner slow
+set_session_corner
 read_constraints func
 source flow/$level/clock.tcl
 set_dont_use $kit_dont_use

@@ -7,7 +7,7 @@ source flow/lib/abstract_pins.tcl
 # One corner only: with several loaded, every view would get the slow clock-to-output
 set corner $::env(VIEW_CORNER)
 open_stage $build/3_place.odb [list $corner]
-set_session_corner $corner
+set_session_corner
 
 # The constraints without the driving cell, which write_timing_model would fold into every arc
 set timing_view 1

@@ -12,7 +12,7 @@ set corner $::env(VIEW_CORNER)
 set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
 set views $build/[expr {$stage eq "grt" ? "early" : "final"}]
 open_stage $build/[expr {$stage eq "grt" ? "5_1_grt" : "6_final"}].odb [list $corner]
-set_session_corner $corner
+set_session_corner
 file mkdir $views
 
 # The constraints without the driving cell, which write_timing_model would fold into every arc.
