@@ -516,7 +516,9 @@ of the previous one, so a slice takes 8 cycles of the bitmap ports.
 A scatter read-modify-write needs port 1 in one cycle and port 0 in the next.
 A read in any of the 8 scan cycles is blocked, and a read just after them would
 write when port 0 is free again, so the scatter loses exactly 8 cycles per
-slice. At one slice per 40 cycles, 40 - 8 = 32 cycles are left for hits.
+slice to the scan. The slice's marker takes one cycle of the hit port and
+holds the scatter for one more, so at one slice per 40 cycles 40 - 8 - 2 = 30
+cycles are left for hits.
 Bursts above that rate wait in the ring and are throttled by ``hit_ready``.
 
 At 8 wires per cycle a partition takes 64 / 8 = 8 steps per slice, the same

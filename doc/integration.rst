@@ -126,6 +126,10 @@ Clocks
      - the APB clock, asynchronous to ``clk``, running whenever either reset
        is asserted or released
      - west edge, met3, y = 1,299.14
+   * - both
+     - At other times either clock may stop, and the block resumes where it
+       stopped.
+     - as above
    * - both, mode ``shift``
      - the scan shift frequency of the specification
      - as above

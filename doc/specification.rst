@@ -490,7 +490,7 @@ waits. An assertion in the RTL states and checks it.
 
 Back to back, the scan of the next slice overlaps the clear of the last, so one
 slice takes 8 cycles of the bitmap ports. The scatter is stalled while the scan
-or the clear hold the ports, which leaves about 32 of every 40 cycles for hits.
+or the clear hold the ports, which leaves about 30 of every 40 cycles for hits.
 Bursts above that rate are absorbed by the ring and throttled by ``hit_ready``.
 
 Partition
@@ -547,15 +547,19 @@ placed R0, so every link runs straight across its channel.
    * - ``low_in``, ``low_out``
      - in, out
      - 129
-     - row of the wire below the partition, and row of local wire 0; bit 128 valid
+     - row of the wire below the partition, and row of local wire 0; bit 128
+       valid, low from reset until the rows of the first window are loaded
    * - ``high_in``, ``high_out``
      - in, out
      - 129
-     - row of the wire above the partition, and row of local wire 63; bit 128 valid
+     - row of the wire above the partition, and row of local wire 63; bit 128
+       valid, low from reset until the rows of the first window are loaded
    * - ``run_valid``, ``run_ready``, ``run_data``
      - out, in, out
      - 1, 1, 23
-     - run queue output, see `Runs and adjacency flags`_
+     - run queue output, see `Runs and adjacency flags`_. ``run_valid`` stays
+       high and ``run_data`` holds until ``run_ready`` is high at a rising edge
+       of ``clk``.
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1, 1, 4, 4
@@ -855,13 +859,16 @@ slice that it closes, so markers are taken at most every second cycle.
        the output flops, or cut, about 13 cycles after the decision that
        closed it
 
+On an idle block, the point of a one-run cluster reaches ``point_valid`` 32 to
+42 cycles after edge M, later for higher wires.
+
 Rates
 -----
 
 One slice takes 8 cycles of the bitmap ports when closed slices are queued.
 The partitions test ``WIRES_PER_CYCLE`` collection wires per cycle, so a light
 slice takes ``64 / WIRES_PER_CYCLE`` steps. The merger takes one run per cycle
-and forms one point per 2 cycles, sent or cut. Hits are sustained at about 32
+and forms one point per 2 cycles, sent or cut. Hits are sustained at about 30
 per 40 cycles.
 
 The throughput figure ``cycles_per_slice`` comes from the testbench's workload
