@@ -329,9 +329,8 @@ early: $(PARTITION)/3_place.odb $(TOP)/synth.v
 	signoff run signoff/hcm_partition.toml --early $(PARTITION)/3_place.odb --out build/signoff_early_partition
 	signoff run signoff/hcm.toml --early $(TOP)/synth.v -D partition_views=$(PARTITION) --out build/signoff_early_top
 
-# Continuous integration: the tests, both levels placed, the floorplan check, early sign-off, the
-# four-state reset and scan shift simulations, and the ECO's patched testbench, coverage, mutants
-# and reset simulation. Parts that don't depend on each other run at the
+# Continuous integration: the tests, both levels placed, the floorplan check, early sign-off, and the
+# four-state reset and scan shift simulations. Parts that don't depend on each other run at the
 # same time, CI_JOBS of them at most, each writing to a folder of its own. The placement, the
 # longest chain, is listed first so that it starts at once.
 CI_JOBS ?= 4
@@ -339,8 +338,7 @@ CI_JOBS ?= 4
 ci:
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-parts
 
-ci-parts: check-floorplan check-floorplan-bad early sim-scan-placed sim-scan-bad sim-scan-bad-enable test sim-reset sim-reset-bad \
-	sim-reset-eco1 sim-reset-bad-eco1 eco1-test
+ci-parts: check-floorplan check-floorplan-bad early sim-scan-placed sim-scan-bad sim-scan-bad-enable test sim-reset sim-reset-bad
 
 # In CI the scan simulations wait for the placed databases, which they read and never build
 ifeq ($(MAKECMDGOALS),ci-parts)
@@ -363,4 +361,6 @@ FORCE:
 -include sims.mk
 -include signoff.mk
 -include handoff.mk
+# The charge cut's ECO targets, which run at commit e423050 on release 1.0's routed top; neither
+# make signoff nor CI calls them
 -include eco.mk

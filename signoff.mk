@@ -183,11 +183,10 @@ utilization-bad:
 	$(call util_bad,tests/cases/util_bad_crowded.tcl,$(OWN_PARTITION_DB),partition,hcm_partition utilization [0-9.]+% is outside)
 	@echo "utilization-bad: the script failed on both bad cases, as it must"
 
-# Sign-off: both levels built to GDS and their routed views, release 1.0's top and the ECO's top
-# built from it, the hand-off views of every final database, the command in full on the partition,
-# the top and the ECO's top (whose levels checks read the partition's run), the own checks on both
-# tops, and the simulations. Every part runs even when an earlier one fails; the target
-# fails if any did.
+# Sign-off: both levels built to GDS and their routed views, the hand-off views of both final
+# databases, the command in full on the partition and then on the top (whose levels check reads the
+# partition's run), the own checks and the simulations. Every part runs even when an earlier one
+# fails; the target fails if any did.
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff signoff-partition signoff-top signoff-release
@@ -211,29 +210,17 @@ ECO1_OWN := FLAT_TOP_NETLIST=build/hcm_eco1/6_final.v FLAT_TOP_SPEF='build/hcm_e
 own-checks-eco1: eco1-top
 	$(MAKE) --no-print-directory $(ECO1_OWN) flat-timing clock-levels clock-slew hold-share utilization
 
-# Release 1.0's checks run while the ECO is built from its top; the ECO's checks follow. Targets
-# that copy the ECO's source (sim-reset-eco1) wait for the ECO, so that no two makes build the same file.
-SIGNOFF_ECO1_LOG := build/signoff_eco1_top.log
-
 signoff: final-partition views-final-partition final-top
-	@status=0; mkdir -p build; \
-	echo "signoff: eco1-top, in the background, log in $(SIGNOFF_ECO1_LOG)"; \
-	$(MAKE) --no-print-directory eco1-top > $(SIGNOFF_ECO1_LOG) 2>&1 & eco=$$!; \
+	@status=0; \
 	for target in handoff signoff-partition signoff-top own-checks sim-scan-final sim-scan-bad sim-scan-bad-enable \
 			sim-scan-bad-final sim-reset sim-reset-bad; do \
-		echo "signoff: $$target"; \
-		$(MAKE) --no-print-directory -k $$target || { echo "signoff: $$target FAILED"; status=1; }; \
-	done; \
-	if wait $$eco; then grep -E '^eco1: (eco1-[a-z]+ done|cells|nets|setup|hold)' $(SIGNOFF_ECO1_LOG); \
-	else tail -20 $(SIGNOFF_ECO1_LOG); echo "signoff: eco1-top FAILED"; status=1; fi; \
-	for target in handoff-eco1 signoff-eco1 own-checks-eco1 sim-scan-eco1 sim-reset-eco1 sim-reset-bad-eco1; do \
 		echo "signoff: $$target"; \
 		$(MAKE) --no-print-directory -k $$target || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: one or more parts failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
-# The release bars on the partition and the ECO's top, each into a folder of its own
+# The release bars on both levels, each into a folder of its own
 signoff-release:
 	signoff run signoff/hcm_partition.toml -j $(SIGNOFF_CORES) --release --out build/signoff_release/hcm_partition
-	signoff run signoff/hcm_eco1.toml -j $(SIGNOFF_CORES) --release --out build/signoff_release/hcm_eco1
+	signoff run signoff/hcm.toml -j $(SIGNOFF_CORES) --release --out build/signoff_release/hcm
