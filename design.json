@@ -69,6 +69,7 @@
       "+test=boundaries",
       "+test=ring",
       "+test=latency",
+      "+test=resync_in_flight",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=reset_min",

@@ -945,6 +945,55 @@ def ring_old_range():
     return case
 
 
+# Resync with words in flight
+#
+# These two cases hold the old count only, up to and including the resync write,
+# which the test resync_in_flight makes while words still wait inside the block.
+# The test sends the slices after the old count itself and derives their points,
+# because their number and ticks follow from the words that the block takes.
+
+RESYNC_STALLED_TICK = 200000
+RESYNC_QUEUED_TICK = 100000
+
+
+def resync_stalled():
+    """Thirty-two slices that hold every ring slot while point_ready is low."""
+    case = Case("resync_stalled")
+    case.ready(READY_LOW)
+    case.pace(PACE_BURST)
+    for index in range(32):
+        tick = RESYNC_STALLED_TICK + index
+        for wire in range(10, 221, 30):
+            case.crossing(wire, 64, tick, 3000)
+        case.marker(tick)
+    case.resync(0)
+    case.finish()
+    for index in range(32):
+        points = case.slice_points(RESYNC_STALLED_TICK + index)
+        check(len(points) == 1 and len(points[0]) > 8, "resync_stalled needs more points than crossings in each slice")
+    return case
+
+
+def resync_queued():
+    """Thirty-two open slices closed by one marker, and a hit that waits behind their scans."""
+    rng = random.Random(29)
+    case = Case("resync_queued")
+    case.ready(READY_HIGH)
+    case.pace(PACE_BURST)
+    for index in range(32):
+        tick = RESYNC_QUEUED_TICK + index
+        for part in range(3):
+            wire = 20 + 80 * part + rng.randrange(40)
+            case.crossing(wire, clamp_position(wire, rng.randrange(20, 108)), tick, random_charge(rng))
+    case.marker(RESYNC_QUEUED_TICK + 31)
+    case.hit(hcm.PLANE_Y, 100, RESYNC_QUEUED_TICK + 32, 3000)
+    case.resync(0)
+    case.finish()
+    check(len(case.model.slice_log) == 33, "resync_queued must scan the 32 slices and the waiting hit's slice")
+    check(not case.slice_points(RESYNC_QUEUED_TICK + 32)[0], "the waiting hit alone must give no point")
+    return case
+
+
 # Latency
 
 
@@ -1346,6 +1395,8 @@ def all_cases():
         ring_resync_open(),
         ring_jumps(),
         ring_old_range(),
+        resync_stalled(),
+        resync_queued(),
         latency_merger_busy(),
         short_case("short_0", 51),
         short_case("short_1", 52, tolerance=1, offsets=(3, -5, 0)),

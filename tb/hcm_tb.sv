@@ -656,6 +656,223 @@ module hcm_tb;
         play_case("latency_merger_busy");
     endtask
 
+    // Resync with words in flight
+    // The generated case holds the old count up to the resync write, which
+    // is made at once while words still wait inside the block. The slices
+    // sent after the old count each hold one crossing at position 64 (U on
+    // the wire, V one below), so each gives one isolated point, derived here.
+    localparam int COUNTER_HITS    = 0;
+    localparam int COUNTER_MARKERS = 3;
+
+    localparam int RESYNC_STUCK_CYCLES = 100;
+    localparam int RESYNC_WAIT_CYCLES  = 50000;
+    localparam int RESYNC_FILL_LIMIT   = 64;
+    localparam int RESYNC_NEW_SLICES   = 20;
+    localparam int RESYNC_FILL_WIRE    = 100;
+    localparam int RESYNC_FILL_CHARGE  = 3000;
+    localparam logic [17:0] RESYNC_TICK_JUMP = 18'h20000 + 18'd1000;
+
+    localparam int CODE_LOWER_BOUND[16] = '{0, 4, 8, 12, 16, 24, 32, 48, 64, 96, 128, 192, 256, 512, 1024, 2048};
+    localparam int CODE_DECODED[16]     = '{2, 6, 10, 14, 20, 28, 40, 56, 80, 112, 160, 224, 384, 768, 1536, 3072};
+
+    int resync_extra[6];
+    longint offer_taken_cycle = 0;
+
+    function automatic int decoded_charge(input int charge);
+        int decoded = CODE_DECODED[0];
+        for (int code = 0; code < 16; code++)
+            if (charge >= CODE_LOWER_BOUND[code]) decoded = CODE_DECODED[code];
+        return decoded;
+    endfunction
+
+    function automatic logic [63:0] lone_crossing_point(input logic [17:0] tick, input int collection_wire, input int charge);
+        return {tick, 12'(16 * collection_wire), 11'(8 * (64 + 64)), 16'(decoded_charge(charge)), 4'd0, 3'b000};
+    endfunction
+
+    // Offer a word until it is taken or hit_ready has stayed low for the given cycles
+    task automatic offer_word(input logic [39:0] word, input int stuck_cycles, output bit taken);
+        int low_cycles = 0;
+        taken = 1'b0;
+        hit_valid = 1'b1;
+        hit_data = word;
+        while (low_cycles < stuck_cycles) begin
+            if (hit_ready === 1'b1) begin
+                @(posedge clk);
+                taken = 1'b1;
+                offer_taken_cycle = cycle;
+                break;
+            end
+            low_cycles++;
+            @(negedge clk);
+        end
+        if (taken) @(negedge clk);
+        hit_valid = 1'b0;
+    endtask
+
+    // One crossing and its marker, counted as far as the block takes them
+    task automatic lone_crossing_slice(input logic [17:0] tick, input int collection_wire, input int charge, input int stuck_cycles,
+                                       output int taken_words);
+        logic [39:0] words[4];
+        bit taken;
+        words[0] = {2'd0, 8'(collection_wire), tick, 12'd0};
+        words[1] = {2'd1, 8'(collection_wire - 1), tick, 12'd0};
+        words[2] = {2'd2, 8'(collection_wire), tick, 12'(charge)};
+        words[3] = {2'd3, 8'd0, tick, 12'd0};
+        taken_words = 0;
+        for (int index = 0; index < 4; index++) begin
+            offer_word(words[index], stuck_cycles, taken);
+            if (!taken) return;
+            taken_words++;
+            if (index == 0) resync_extra[COUNTER_SLICES]++;
+            if (index < 3) resync_extra[COUNTER_HITS]++;
+            else resync_extra[COUNTER_MARKERS]++;
+            if (index == 2) begin
+                expected_points.push_back(lone_crossing_point(tick, collection_wire, charge));
+                resync_extra[COUNTER_POINTS]++;
+            end
+        end
+    endtask
+
+    task automatic play_resync(input string name, input bit stalled);
+        logic [95:0] event_word;
+        logic [31:0] value;
+        logic [17:0] last_tick = '0;
+        logic [17:0] tick;
+        bit   words_sent = 1'b0;
+        bit   stuck = 1'b0;
+        int   kind;
+        int   fill_slices = 0;
+        int   taken_words;
+        int   old_total;
+        int   new_total;
+        int   wait_cycles = 0;
+        longint taken_cycle = 0;
+        longint written_cycle = 0;
+
+        load_case(name);
+        case_name = name;
+        $display("case %s: start, %0d points of the old count expected", name, case_counters[COUNTER_POINTS]);
+        read_counters(start_counters);
+        expected_points.delete();
+        for (int index = 0; index < case_counters[COUNTER_POINTS]; index++) expected_points.push_back(case_expected[index]);
+        for (int index = 0; index < 6; index++) resync_extra[index] = 0;
+        case_points_received = 0;
+        checking = 1'b1;
+        case_stuck = 1'b0;
+        pace_mode = 0;
+        ready_mode = READY_RANDOM;
+        ready_base_mode = READY_RANDOM;
+        ready_cycles_left = 0;
+        @(negedge clk);
+
+        // Old count, up to the resync write
+        for (int index = 0; index < 8192 && !case_stuck; index++) begin
+            event_word = case_events[index];
+            kind = int'(event_word[95:92]);
+            if (kind == KIND_END) break;
+            case (kind)
+                KIND_WORD: begin
+                    send_word(event_word[39:0], pick_gap());
+                    last_tick = event_word[29:12];
+                    taken_cycle = cycle;
+                    words_sent = 1'b1;
+                end
+                KIND_READY: begin
+                    ready_mode = int'(event_word[35:32]);
+                    ready_cycles_left = int'(event_word[31:0]);
+                    if (ready_cycles_left == 0) ready_base_mode = ready_mode;
+                end
+                KIND_PACE: pace_mode = int'(event_word[31:0]);
+                KIND_WRITE: begin
+                    if (!words_sent) begin
+                        drain_case(int'(event_word[91:76]), int'(event_word[75:60]));
+                        apb_write_checked(event_word[59:48], event_word[31:0]);
+                    end else begin
+                        // Slices of one crossing until the port stays low
+                        if (stalled) begin
+                            tick = last_tick + 18'd1;
+                            while (!stuck && fill_slices < RESYNC_FILL_LIMIT) begin
+                                lone_crossing_slice(tick, RESYNC_FILL_WIRE, RESYNC_FILL_CHARGE, RESYNC_STUCK_CYCLES, taken_words);
+                                if (taken_words > 0) begin
+                                    last_tick = tick;
+                                    taken_cycle = offer_taken_cycle;
+                                end
+                                stuck = taken_words < 4;
+                                fill_slices++;
+                                tick++;
+                            end
+                            if (!stuck) fail($sformatf("case %s: hit_ready never stayed low for %0d cycles in %0d slices",
+                                                       name, RESYNC_STUCK_CYCLES, fill_slices));
+                            $display("case %s: port stalled after %0d hits and %0d markers of %0d slices of one crossing, last tick taken %0d",
+                                     name, resync_extra[COUNTER_HITS], resync_extra[COUNTER_MARKERS], fill_slices, last_tick);
+                        end
+                        apb_write_checked(event_word[59:48], event_word[31:0]);
+                        written_cycle = cycle;
+                        $display("case %s: resync written at cycle %0d, %0d cycles after the last word was taken", name,
+                                 written_cycle, written_cycle - taken_cycle);
+                        if (hit_ready !== 1'b0) fail($sformatf("case %s: hit_ready high as the resync write completed", name));
+                        if (!stalled && written_cycle - taken_cycle > 100)
+                            fail($sformatf("case %s: the resync came %0d cycles after the last hit, which may no longer wait",
+                                           name, written_cycle - taken_cycle));
+                    end
+                end
+                default: fail($sformatf("case %s: unexpected event %h", name, event_word));
+            endcase
+        end
+        old_total = case_counters[COUNTER_POINTS] + resync_extra[COUNTER_POINTS];
+
+        // New count, far enough from the last tick taken that it would be old against it
+        ready_mode = READY_HIGH;
+        ready_base_mode = READY_HIGH;
+        ready_cycles_left = 0;
+        tick = last_tick + 18'd1 + RESYNC_TICK_JUMP;
+        $display("case %s: new count from tick %0d", name, tick);
+        for (int index = 0; index < RESYNC_NEW_SLICES && !case_stuck; index++) begin
+            lone_crossing_slice(tick + 18'(index), 100 + index, 200 + 190 * index, RESYNC_WAIT_CYCLES, taken_words);
+            if (taken_words < 4) begin
+                fail($sformatf("case %s: slice %0d of the new count not taken", name, index));
+                case_stuck = 1'b1;
+            end
+        end
+        new_total = case_counters[COUNTER_POINTS] + resync_extra[COUNTER_POINTS] - old_total;
+
+        // Every point, once and in order
+        while (expected_points.size() > 0) begin
+            @(negedge clk);
+            if (++wait_cycles > 20000) break;
+        end
+        if (expected_points.size() > 0)
+            fail($sformatf("case %s: received %0d of %0d points, %0d of the %0d of the new count; next expected %s", name,
+                           case_points_received, old_total + new_total,
+                           case_points_received > old_total ? case_points_received - old_total : 0, new_total,
+                           point_fields(expected_points[0])));
+        repeat (200) @(negedge clk);
+
+        // Counters
+        for (int index = 0; index < 6; index++) begin
+            apb_read_value(ADDRESS_COUNTER + 12'(4 * index), value);
+            if (value - start_counters[index] !== case_counters[index] + 32'(resync_extra[index]))
+                fail($sformatf("case %s: %s rose by %0d, expected %0d", name, counter_names[index], value - start_counters[index],
+                               case_counters[index] + 32'(resync_extra[index])));
+        end
+        expected_points.delete();
+        checking = 1'b0;
+        ready_mode = READY_RANDOM;
+        ready_base_mode = READY_RANDOM;
+        cases_played++;
+        $display("case %s: done, %0d points", name, case_points_received);
+    endtask
+
+    task automatic test_resync_in_flight();
+        play_resync("resync_stalled", 1'b1);
+        fork
+            core_reset(CORE_RESET_NS);
+            apb_reset(APB_RESET_NS);
+        join
+        wait_hit_ready("resync_in_flight");
+        play_resync("resync_queued", 1'b0);
+    endtask
+
     // Partition run
     // This run feeds the lone partition with windows and link rows, and
     // checks its run records directly.
@@ -1265,7 +1482,7 @@ module hcm_tb;
 
     // Main sequence
     initial begin
-        string known = " workload random boundaries ring latency core_reset apb_reset reset_min apb partition ";
+        string known = " workload random boundaries ring latency resync_in_flight core_reset apb_reset reset_min apb partition ";
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($urandom(seed));
@@ -1279,6 +1496,7 @@ module hcm_tb;
             "boundaries": test_boundaries();
             "ring":       test_ring();
             "latency":    test_latency();
+            "resync_in_flight": test_resync_in_flight();
             "core_reset": test_core_reset();
             "apb_reset":  test_apb_reset();
             "reset_min":  test_reset_min();
