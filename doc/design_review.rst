@@ -7,8 +7,8 @@ across the two levels and the corners, the clock and power plans, and the
 design's own hazards. Each row below is a fault shown by its failing case,
 with the fix now in the specification and the test or run that covers it.
 Rows R and M come from the review of the first plan. Rows S1 to S4 are the
-cases of the second review, made on the revised plan, that held, and row S5
-comes from a reading of the implemented design.
+cases of the second review, made on the revised plan, that held, and rows S5
+and S6 come from the implemented design.
 
 Tests are runs of the top-level testbench (``tb/hcm_tb.sv``), which the
 sign-off's bench check and CI run, named by their ``test=`` argument. The
@@ -204,6 +204,19 @@ results.
      - ``test=boundaries`` (the isolated-run and pushed-out-run slices of
        ``boundary_table_full``), the model's unit test of an isolated run with
        8 clusters open, and the top's mutant of a low-flag bit, now killed
+   * - S6
+     - A word taken before a resync write that still waits in the skid buffer,
+       for its slot or behind a full ring, is handled first after the resync
+       and sets the new base to its old tick. Every word of a new count in the
+       other half of the tick range is then counted old and dropped.
+     - serious
+     - Words taken up to the cycle in which the core performs the write
+       belong to the old count and are handled before the resync closes the
+       open slices. ``hit_ready`` is low from that cycle, and the first word
+       taken after every slot is free sets the base (specification, Resync).
+     - ``test=resync_in_flight`` (cases ``resync_stalled`` with
+       ``point_ready`` held low, and ``resync_queued`` with a hit queued
+       behind 32 scans)
 
 Review of the isolated-run change
 ---------------------------------

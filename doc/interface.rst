@@ -99,7 +99,7 @@ word that has not been transferred.
 * while the scatter waits for the bitmap ports, because the scan or the clear
   holds them, and the two-entry skid buffer behind the port is full,
 * while a word waits for a ring slot that still belongs to an older slice,
-* during a resync, until every slot is free.
+* from the resync write until every slot is free (see the specification, Resync).
 
 The block handles words in the order in which they were transferred, by the
 ring rules of the specification (Ring rules). A hit whose wire falls outside
@@ -358,11 +358,10 @@ ports, the table says that the order is free.
      - The write may or may not land. The register holds its old value or its
        complete new value.
    * - a resync against words in flight
-     - A word that waits at the hit port when the resync is written is handled
-       after the resync, as the first word of the new count. Every word
-       transferred after the write completes belongs to the new count. For a
-       word transferred earlier that the scatter has not handled yet, the order
-       is free, so stop sending before you write the resync.
+     - A word transferred up to the end of the ``clk`` cycle in which the core
+       performs the write belongs to the old count and is handled before the
+       resync closes the open slices. A word that waits at the hit port then
+       is taken after the resync ends and is the first word of the new count.
    * - a hit to a ring slot that still belongs to an older slice
      - The hit waits, with ``hit_ready`` low, until the slot is free. It is
        never dropped.

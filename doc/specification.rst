@@ -176,12 +176,14 @@ Resync
 ~~~~~~
 
 Writing 1 to the resync bit of the control register lets a hit finder that
-restarts its tick count resume. The scatter unit then holds ``hit_ready`` low,
-closes every open slice in tick order, and waits until every slot is free,
-that is until all those slices are scanned, merged and cleared. The next word
-after that sets the base. Every word that the scatter has not handled when the
-core performs the resync write, at the port or in the skid buffer, is handled
-after the resync, the first of them as the first word of the new count. A
+restarts its tick count resume. ``hit_ready`` is low from the ``clk`` cycle in
+which the core performs the write until the resync ends. Every word taken on
+the hit port up to the end of that cycle belongs to the old count. The scatter
+unit first handles those words by the ring rules, each waiting for its slot as
+usual. It then closes every open slice in tick order and waits until every
+slot is free, that is until all those slices are scanned, merged and cleared.
+The first word taken after that sets the base, so a word that waits at the
+port when the resync is written becomes the first word of the new count. A
 resync written while an earlier one is still in progress has no further
 effect.
 

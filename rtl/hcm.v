@@ -61,6 +61,7 @@ module hcm (
     wire [31:0] register_rdata;
     wire        register_slverr;
     wire        tolerance;
+    wire        resync_request;
     wire        resync;
     wire [8:0]  offset_u;
     wire [8:0]  offset_v;
@@ -103,6 +104,7 @@ module hcm (
         .rdata                  (register_rdata),
         .slverr                 (register_slverr),
         .tolerance              (tolerance),
+        .resync_request         (resync_request),
         .resync                 (resync),
         .offset_u               (offset_u),
         .offset_v               (offset_v),
@@ -117,6 +119,8 @@ module hcm (
 
     // Scatter
     wire        ring_hold;
+    wire        ring_words_hold;
+    wire        words_waiting;
     wire        ring_busy;
     wire        clear_busy;
     wire        scan_read;
@@ -155,6 +159,8 @@ module hcm (
         .offset_v               (offset_v),
         .offset_y               (offset_y),
         .ring_hold              (ring_hold),
+        .ring_words_hold        (ring_words_hold),
+        .words_waiting          (words_waiting),
         .ring_busy              (ring_busy),
         .clear_busy             (clear_busy),
         .bitmap_busy            (scan_read),
@@ -203,8 +209,11 @@ module hcm (
         .clk            (clk),
         .rst_n          (core_rst_n),
         .check_rst_n    (check_rst_n),
+        .resync_request (resync_request),
         .resync         (resync),
+        .words_waiting  (words_waiting),
         .hold           (ring_hold),
+        .words_hold     (ring_words_hold),
         .word_valid     (word_valid),
         .word_marker    (word_marker),
         .word_tick      (word_tick),

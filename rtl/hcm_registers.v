@@ -13,6 +13,7 @@ module hcm_registers (
     output reg  [31:0] rdata,
     output reg         slverr,
     output reg         tolerance,
+    output wire        resync_request,
     output wire        resync,
     output reg  [8:0]  offset_u,
     output reg  [8:0]  offset_v,
@@ -105,7 +106,8 @@ module hcm_registers (
         end
     end
 
-    assign resync = resync_written && access_done;
+    assign resync_request = access && write && select_ctrl && wdata[1];
+    assign resync         = resync_written && access_done;
 
     // Count events, wrapping at 2^32
     always @(posedge clk or negedge rst_n) begin

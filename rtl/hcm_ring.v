@@ -4,8 +4,11 @@ module hcm_ring (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        check_rst_n,
+    input  wire        resync_request,
     input  wire        resync,
+    input  wire        words_waiting,
     output wire        hold,
+    output wire        words_hold,
 
     input  wire        word_valid,
     input  wire        word_marker,
@@ -127,21 +130,26 @@ module hcm_ring (
     assign close_request = word_close;
     assign busy          = closing;
 
-    // Resync closes every open slice and waits until every slot is free
-    wire all_free    = ~|(slot_open | slot_busy);
-    wire resync_done = pending & ~closing & all_free;
+    // A resync first lets the scatter handle every word taken up to the write, since those
+    // belong to the old count. The port stays closed from the write on. Then every open slice is
+    // closed and the ring waits until every slot is free.
+    reg  draining;
+    wire resync_start = draining & ~words_waiting;
+    wire all_free     = ~|(slot_open | slot_busy);
+    wire resync_done  = pending & ~closing & all_free;
 
-    assign hold = resync | pending;
+    assign hold       = resync_request | resync | draining | pending;
+    assign words_hold = pending;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             closing <= 1'b0;
         else
-            closing <= resync | word_close | more;
+            closing <= resync_start | word_close | more;
     end
 
     always @(posedge clk) begin
-        if (resync) begin
+        if (resync_start) begin
             close_range <= 32'hffff_ffff;
             if (!closing)
                 close_from <= from_base;
@@ -153,11 +161,13 @@ module hcm_ring (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            draining   <= 1'b0;
             pending    <= 1'b0;
             base_valid <= 1'b0;
             base       <= 18'd0;
         end else begin
-            pending <= resync | (pending & ~resync_done);
+            draining <= (resync & ~draining & ~pending) | (draining & ~resync_start);
+            pending  <= resync_start | (pending & ~resync_done);
             if (resync_done) begin
                 base_valid <= 1'b0;
             end else if (word_done) begin

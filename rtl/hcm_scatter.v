@@ -13,6 +13,8 @@ module hcm_scatter (
     input  wire [8:0]  offset_y,
 
     input  wire        ring_hold,
+    input  wire        ring_words_hold,
+    output wire        words_waiting,
     input  wire        ring_busy,
     input  wire        clear_busy,
     input  wire        bitmap_busy,
@@ -133,7 +135,7 @@ module hcm_scatter (
     wire [7:0] wire_word = wire_sum[7:0];
 
     // Decide what happens to the head word, which waits while the ring closes slices
-    wire active     = head_valid & ~stop & ~ring_busy;
+    wire active     = head_valid & ~ring_words_hold & ~clear_busy & ~ring_busy;
     wire drop_range = active & ~marker & ~in_range;
     wire drop_old   = word_valid & word_old;
     wire issue      = word_may_issue & ~bitmap_busy;
@@ -143,7 +145,8 @@ module hcm_scatter (
     assign word_tick   = tick;
     assign word_issue  = issue;
 
-    assign pop = drop_range | drop_old | word_done | issue;
+    assign pop           = drop_range | drop_old | word_done | issue;
+    assign words_waiting = head_valid;
 
     // Bitmap word and bit of the hit
     wire [7:0]  address    = {tick[4:0], wire_word[7:5]};
