@@ -42,7 +42,13 @@ foreach port $unbuffered_inputs { unset_case_analysis [get_ports $port] }
 repair_design -slew_margin 10 -cap_margin 10
 read_constraints func
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
-detailed_placement
+
+# Legalize. A repair buffer that lands deep over a macro can lie beyond the legalizer's default reach
+# of 500 sites and 100 rows, so it tries once more with a reach across a partition.
+if {[catch {detailed_placement} message]} {
+    puts "place: legalization failed ($message), again with a reach of 1600 sites and 240 rows"
+    detailed_placement -max_displacement {1600 240}
+}
 check_placement -verbose
 estimate_parasitics -placement
 
