@@ -66,9 +66,11 @@ foreach net [[ord::get_db_block] getNets] {
 
 # Diodes where a net breaks the antenna rules. The H-tree's long met4 wires need them too, and
 # the repair stops on any held net (ODB-0373), so every held net is open to this step alone.
+# Diodes only: with the router's layer jumpers on 889 nets, the incremental route after the next
+# repair read 65,534 gcells of overflow on met5, where a full route of the same netlist had none.
 set held [lmap net [[ord::get_db_block] getNets] { expr {[$net isDoNotTouch] ? $net : [continue]} }]
 foreach net $held { $net setDoNotTouch 0 }
-repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 30 -diode_only
 foreach net $held { $net setDoNotTouch 1 }
 # The diodes load their nets
 estimate_parasitics -global_routing
