@@ -532,13 +532,23 @@ corner, see the budgets document).
      - 15,641 violations after the router's third pass
      - 
      - R13_eco1_detours.rst
+   * - R14
+     - 52ee6d5
+     - both
+     - final, GDS; sign-off S14: hcm_partition passes, hcm fails electrical (5 slew pins) and drc (1 npc.2)
+     - +0.432 (partition), +0.111 (top, sign-off)
+     - 0
+     - +0.020 (partition), +0.026 (top)
+     - 0
+     - 0 markers; 1 npc.2 at sign-off
+     - 212,058 (partition), 358,840 (top)
+     - R14_resync_layout.rst
 
 The layout pictures are ``hcm_place.png`` and ``hcm_partition_place.png``
 (cell density after detailed placement) and ``hcm_final.png`` and
 ``hcm_partition_final.png`` (after routing), drawn with the logic cells alone
-(no fill, tap or diode cells). Each is byte-identical to the picture that the
-release run R10 drew at the same stage (``3_place.png`` and ``6_final.png``
-of each level); they were first committed from runs R6 to R9.
+(no fill, tap or diode cells). The top's two are those of run R14, and the
+partition's are byte-identical to those that runs R10 and R14 drew.
 The worst setup paths after placement are in ``hcm_place_setup.txt`` and
 ``hcm_partition_place_setup.txt``. The sign-off's worst setup and hold
 paths are in ``hcm_worst_setup.txt``, ``hcm_worst_hold.txt``,

@@ -11,12 +11,66 @@ cluster with charge-weighted centroids. It is a hierarchical sky130hd block at
 
 ![Top level after routing](runs/hcm_final.png)
 
-The top after routing in release 1.0: the density of its logic cells, without
+The top after routing in run R14 (the resync mend): the density of its logic cells, without
 fill, tap and diode cells, with the four partitions in the west column (green),
 the hub strip east of them, the three bitmap SRAMs in a column and the four
 charge SRAMs beside them and under the notch (blue), and the pins in red
-(inputs) and cyan (outputs). The release run R10 drew it byte for byte as
-committed. The partition after routing is in runs/hcm_partition_final.png.
+(inputs) and cyan (outputs), as run R14 drew it. The partition after routing
+is in runs/hcm_partition_final.png, the same as in release 1.0.
+
+## The resync mend, laid out anew (run R14)
+
+A resync written while a word taken before it still waited for its ring slot
+set the new count's base to that word's old tick, so a new count in the other
+half of the tick range was dropped as old (design review row S6). The mend
+(commit 587dcd0) handles every word taken up to the write first, then closes
+the open slices (specification, Resync), and `test=resync_in_flight` checks
+it. The flow now repairs and reports hold at ff_n40C_1v95 with that corner's
+SRAM derates (constraints/hcm.sram.sdc). The register map is unchanged, and
+`ID` still reads 0x48434D01.
+
+Both levels were laid out anew into an empty build folder, stage by stage at
+`THREADS=8`, from the files of commit 52ee6d5 (run R14,
+runs/R14_resync_layout.rst), and signed off on their final databases (sign-off
+S14, with `--record`). The partition is as in release 1.0 and gives
+`SIGNOFF PASS hcm_partition` with release 1.0's figures. The top is **not
+signed off**: `SIGNOFF FAIL hcm`, 28 items passed, and two fail, both listed
+in signoff/pending:
+
+- `electrical`: 5 pins over the 0.75 ns slew limit at ss_100C_1v60, worst
+  0.931 ns at `clock_leaf20621/A`. They are leaf buffers of the `pclk` tree,
+  about 1.2 mm from the tree buffer that drives them, and two antenna diodes
+  on the same nets. The ECO's repair leaves clock nets alone.
+- `drc`: one npc.2 spacing fault at (994.60, 368.32) um, where two abutting
+  cells meet (`_36960_`, o21ai_1, and `_36799_`, and2_0).
+
+Neither is mended yet. Figures of run R14 and sign-off S14 (estimates where
+they rest on the SRAMs' typical-only views):
+
+| target | limit | measured in run R14 | state |
+|---|---|---|---|
+| core clock at ss_100C_1v60 | slack >= 0 | top +0.111 ns (sign-off), from `u_bitmap_y` read data to `u_scatter.u_charge.capture_repeated`; flat +0.117 ns at slow, +3.811 ns at fast; partition +0.432 ns | met |
+| hold at ff_n40C_1v95 and tt_025C_1v80 | slack >= 0 | top +0.026 ns (sign-off); flat +0.029 ns at fast, +0.230 ns at slow; partition +0.020 ns | met |
+| scan shift | 20 MHz | flat shift setup +16.794 ns at slow, hold +0.029 ns at fast | met |
+| throughput, `bench_cycles_per_slice` | at most 8 | 8.000 (sweep 8.323) | met |
+| top cells | about 17,000 planned | 27,369 after synthesis (sign-off's count) | recorded, over plan |
+| tap arrivals | within 0.15 ns | 0.006 ns at slow, 0.002 ns at fast (flat, extracted) | met |
+| insertion delay | at most 6.0 ns | 5.229 ns at slow midway (5.491 ns late), 1.881 ns at fast | met |
+| skew across both levels | at most 0.7 ns | 0.554 ns at slow, 0.185 ns at fast (flat, extracted) | met |
+| clock-pin slew at typical | 150 ps | 126.1 ps at the top's worst register clock pin (sign-off `clocks`) | met |
+| slew and capacitance limits | Liberty and SDC | 5 pins over at ss_100C_1v60 in both modes, worst 0.931 ns | **not met** |
+| DRC and LVS | clean | LVS clean; DRC one npc.2 fault | **DRC not met** |
+| antenna rules | none broken | none (sign-off) | met |
+| hold buffers | under 8% of cell area | top 0.18% (65 cells), partition 0.65% (138) | met |
+| static IR drop | 2.0% at the top | 0.27% on `VGND`, 0.25% on `VPWR` (estimate) | met |
+| RTL coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% of lines, 99.2% of branches; 29 of 30 and 19 of 20 | met |
+| power at tt_025C_1v80 | reported | 76.9 mW with the partitions (SRAM power an estimate) | recorded |
+
+The project's own checks (`make own-checks`) passed on run R14's final
+databases and extraction, and each failed on its bad cases as it must.
+`signoff run --release` was not run, since the top is not signed off, and the
+budgets and integration notes still quote release 1.0's figures for the top's
+port registers, which were not measured again.
 
 ## Release 1.0
 
@@ -27,7 +81,8 @@ from the RTL to GDS, wrote the hand-off views, and ended with
 `--record`). The project's own checks and both simulations passed in the same
 run, and `signoff run --release` then gave `SIGNOFF PASS` on both levels (28
 and 31 items). The block is signed off
-at the specification's targets. Commits after 98b4211 change documents only.
+at the specification's targets. Release 1.0's RTL has the resync defect of
+design review row S6, which the layout below mends.
 
 The release run rebuilt every database of both levels byte for byte as the
 stage-by-stage runs R7 (partition) and R9 (top) had written them, so the
@@ -129,36 +184,23 @@ What stays open in 1.0:
 - The SRAMs have typical-only timing and power views, so every figure through
   them is an estimate.
 
-## Release 1.1, in progress
+## Release 1.1, the charge cut, deferred
 
-Release 1.1 adds a charge cut, register map revision 2 (specification,
-Points and APB bridge and registers). A point whose summed charge `Q` is below
+Release 1.1 is to add a charge cut, register map revision 2 (specification,
+Points and APB bridge and registers): a point whose summed charge `Q` is below
 the new register `CHARGE_MIN` (0x014) never reaches the point port and is
 counted in the new counter `POINTS_CUT` (0x038), and `ID` reads 0x48434D02.
-With `CHARGE_MIN` at 0 the hit and point ports behave exactly as in 1.0. The
-change is an ECO on release 1.0's routed top: release 1.0's RTL and scripts
-stay as they are, the RTL, model and testbench changes are patches in `eco/`
-that `make eco1-source` applies to a copy, and the ECO stage (`make eco1-top`)
-brings the new logic's cones into a copy of the routed top without moving any
-of its cells. It has its own sign-off configuration, `signoff/hcm_eco1.toml`.
-The partition is not changed.
-
-State at this commit (runs/R11_rebuild_and_eco1.rst, runs/R12_eco1_routing.rst
-and runs/R13_eco1_detours.rst): the patched testbench, coverage and mutants
-pass (12 runs, 8.000 cycles per slice with and without cuts, 100% of lines and
-99.2% of branches, 29 of 30 and 19 of 20 mutants), and so does the reset
-simulation on the patched RTL, all in CI. Release 1.0 was rebuilt into an
-empty build folder (run R11) and signed off again with the same figures
-(sign-off S11). The ECO's third run (run E3) routed run E2's patch (1,835
-cells added, 816 swept, no release cell moved) to 12 router markers in 94
-minutes and to none after a cleanup of three nets, but its first extraction
-read -24.055 ns of setup: the patch's global route had sent about 240 of its
-nets round the die. The patch now keeps the global router's first routes and
-times them. In run E4 the patch misses setup by 6.5 ns already on the
-placement estimate and by 7.011 ns on the global routes: the new logic's
-gates stand 100 to 300 um apart after the spread, so the cones need a
-placement that keeps them together before any detailed routing.
-Nothing of the ECO's layout is signed off, and 1.1 is not released.
+The RTL in rtl/ is still revision 1 (`ID` 0x48434D01). The change was begun as
+an ECO on release 1.0's routed top: patches in `eco/` for the RTL, model and
+testbench, the ECO stage, and its own sign-off configuration
+`signoff/hcm_eco1.toml`. Those scripts run at commit e423050, on release 1.0's
+top, and the top laid out since (run R14) no longer fits them, so neither
+`make signoff` nor CI runs them. There the patched testbench, coverage and
+mutants passed (12 runs, 29 of 30 and 19 of 20 mutants), but the ECO's layout
+never met timing: run E4 missed setup by 7.011 ns on the global routes
+(runs/R11_rebuild_and_eco1.rst, runs/R12_eco1_routing.rst and
+runs/R13_eco1_detours.rst). Nothing of the ECO's layout is signed off, and
+1.1 is not released.
 
 ## RTL freeze
 
@@ -173,7 +215,10 @@ which held the partition near 50% utilization (51.2% routed in run R2). From
 run R5 on the partition is 734.16 um wide (724.96 um of core, 50.9% at
 global routing), taken from the hub, inside the same outline.
 A later change to rtl/ needs a reason from a report, a review finding or a
-failing test, written in its commit message.
+failing test, written in its commit message. The one since is the resync mend
+(commit 587dcd0, design review row S6, `test=resync_in_flight`), with which
+the top synthesizes to 27,369 cells (sign-off's count) and coverage stays at 100% of lines and
+99.2% of branches at the top (CI at commit 012d711).
 
 ## Using it
 
@@ -197,9 +242,7 @@ synthesized netlist, and runs the project's two simulations: a four-state
 Icarus run in which no control output may be unknown after both resets
 (`scripts/sim_reset.sh`), and a scan shift through every chain of both placed
 netlists that also holds `scan_en` to its rule in the specification
-(`scripts/sim_scan.py`). It also runs the ECO's patched testbench, coverage
-and mutants (`make eco1-test`) and the reset simulation on the patched RTL.
-Each of the project's checks is also run
+(`scripts/sim_scan.py`). Each of the project's checks is also run
 once on a bad input and must fail. The parts that don't depend on each other run at the
 same time, `CI_JOBS` (default 4) of them at most, so the placement of both levels, the
 longest chain, sets the time. `make` alone builds both levels through placement, with
@@ -219,15 +262,10 @@ on `hcm_partition` and then on `hcm` with `--record`, the project's own
 checks (`make own-checks`: flat timing of both levels from their final
 netlists and extraction in both modes, tap arrivals, insertion delay and skew
 across the levels, clock-path slew, hold-buffer share, partition utilization
-and channels, each also run on a bad input), and both simulations. For release
-1.1 it also builds the ECO's top from release 1.0's, in the background while
-release 1.0's checks run (its log in `build/signoff_eco1_top.log`), and then
-runs `signoff run` on `hcm_eco1`, the own checks on the ECO's top, its
-hand-off views, its scan simulation and the reset simulation of the patched
-RTL (`make signoff-release` then applies the release bars to
-`hcm_partition` and `hcm_eco1`); this part has not yet run to its end. Items that
-are not met yet stand in signoff/pending with their figures; it is empty in
-release 1.0. Every run in runs/ from run R5 on was made at `THREADS=8`,
+and channels, each also run on a bad input), and both simulations, the scan
+shift on the final netlists. `make signoff-release` then applies the release
+bars to both levels. Items that are not met yet stand in signoff/pending with
+their figures; it is empty. Every run in runs/ from run R5 on was made at `THREADS=8`,
 make's default, which `make signoff` uses, except trial T10 (4 threads); detailed routing depends on the
 thread count, so a run at another count may differ slightly. At that count the
 release run R10 took 3 hours 43 minutes to the end of the top's final
