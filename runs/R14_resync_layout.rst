@@ -224,6 +224,11 @@ in the partition; utilization 51.0% and channels of 40.00 um. Every bad case
 failed as it must. The clock-slew check reads the same ``pclk`` leaf at 0.903
 ns, which it does not judge, since the SDC sets no clock-path limit.
 
+``make handoff`` wrote 16 files for each level, and ``make sim-scan-final``
+passed on both final netlists: every chain of both levels shifted its pattern
+out after exactly its length, and the broken chain and the early ``scan_en``
+failed as they must.
+
 Not run or not done: the fix of the two failing sign-off items, ``signoff run
 --release``, ``make clock-note``, ``make port-budgets`` and ``make
 block-pins`` on these databases, and one ``make signoff`` from a clean

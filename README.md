@@ -67,7 +67,11 @@ they rest on the SRAMs' typical-only views):
 | power at tt_025C_1v80 | reported | 76.9 mW with the partitions (SRAM power an estimate) | recorded |
 
 The project's own checks (`make own-checks`) passed on run R14's final
-databases and extraction, and each failed on its bad cases as it must.
+databases and extraction, and each failed on its bad cases as it must. The
+scan shift simulation passed on both final netlists (4 chains of 889 flops
+in the partition, 8 chains at the top), `make handoff` wrote 16 files for
+each level, and the four-state reset simulation of the mended RTL passed in
+CI (commit ea63511).
 `signoff run --release` was not run, since the top is not signed off, and the
 budgets and integration notes still quote release 1.0's figures for the top's
 port registers, which were not measured again.
