@@ -267,6 +267,60 @@ proc cut_channel_rows {rows} {
 set channel_row_list {}
 foreach bottom $channels { lappend channel_row_list {*}[channel_rows $bottom $channel_row_band] }
 
+# A row along each face of a channel between partitions, over the span of the face's link pins,
+# for the links' antenna diodes. A link is a straight met2 wire of the channel's width from one
+# partition's output pin to the next one's input pin, and the partition joins its driver and its
+# gate to those pins through its own metal, on layers that the abstract does not show. The
+# abstract therefore gives the input pin a stub gate area and its outputs no diffusion
+# (scripts/sram_views.py), and each link input gets a diode beside its pin here (place_link_diodes
+# below), which joins the link's met2 by met1 a few microns from the pin; the halos had cut every
+# row there. The rows keep 3 um from the face, as the tie rows do.
+proc link_rows {bottom} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [row_site] site height width
+    set core [$block getCoreArea]
+    set y_low [expr {round($bottom * $dbu)}]
+    set y_high [expr {round(($bottom + $::channel) * $dbu)}]
+    set gap [expr {round(3.0 * $dbu)}]
+    set margin [expr {round(10.0 * $dbu)}]
+    set made 0
+    foreach face {low high} {
+        # The signal pins on this face of the channel
+        set pins_x {}
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            if {($face eq "low" && [$box yMax] != $y_low) || ($face eq "high" && [$box yMin] != $y_high)} continue
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+                set pin [$iterm getBBox]
+                if {($face eq "low" && [$pin yMax] >= $y_low) || ($face eq "high" && [$pin yMin] <= $y_high)} {
+                    lappend pins_x [$pin xMin] [$pin xMax]
+                }
+            }
+        }
+        if {![llength $pins_x]} { error "floorplan: no link pins on the $face face of the channel at $bottom um" }
+        set x0 [expr {[$core xMin] + (([tcl::mathfunc::min {*}$pins_x] - $margin - [$core xMin]) / $width) * $width}]
+        set x1 [expr {[$core xMin] + (([tcl::mathfunc::max {*}$pins_x] + $margin - [$core xMin]) / $width + 1) * $width}]
+        # The nearest row of the core's grid to the face, 3 um from it
+        if {$face eq "low"} {
+            set y [expr {[$core yMin] + (($y_low + $gap - [$core yMin] + $height - 1) / $height) * $height}]
+        } else {
+            set y [expr {[$core yMin] + (($y_high - $gap - $height - [$core yMin]) / $height) * $height}]
+        }
+        if {$y < $y_low + $gap || $y + $height > $y_high - $gap} { error "floorplan: no room for a link row in the channel at $bottom um" }
+        set orientation [expr {(($y - [$core yMin]) / $height) % 2 ? "MX" : "R0"}]
+        odb::dbRow_create $block link_row_[format %.0f $bottom]_$face $site $x0 $y $orientation HORIZONTAL \
+            [expr {($x1 - $x0) / $width}] $width
+        puts [format "floorplan: link row on the %s face of the channel at %.2f um, (%.2f, %.2f) to (%.2f, %.2f)" $face $bottom \
+            [expr {$x0 / double($dbu)}] [expr {$y / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {($y + $height) / double($dbu)}]]
+        incr made
+    }
+    return $made
+}
+foreach bottom $channels { link_rows $bottom }
+
 # West edge: APB requests in the lowest channel, clocks, resets and scan in the middle one, APB
 # answers in the highest. Hits on the notch's inner edges near its corner, points below the merger.
 lassign [layer_track met3] pitch offset
@@ -377,6 +431,114 @@ proc place_link_ties {inst face rows} {
 }
 place_link_ties [lindex $partitions 0] south $tie_rows_south
 place_link_ties [lindex $partitions end] north $tie_rows_north
+
+# A diode for each link input in the link row of its face, at the nearest free place on the site
+# grid to its pin, held in place. Well taps, also held, then cut every run of free sites down to
+# two sites at most: that is room for another diode (the global-route stage's repair may add
+# one) or a filler, and too narrow for any logic cell, so that no legalization puts one there.
+# With longer runs free, placement legalized the long-wire buffers of the west edge's port nets
+# into these rows, across the links' routing room; an exclusive region over the rows stopped
+# global placement (GPL-0304, a region without a movable cell).
+proc place_link_diodes {} {
+    set block [ord::get_db_block]
+    set diode_master [[ord::get_db] findMaster $::link_diode]
+    if {$diode_master eq "NULL"} { error "floorplan: no cell $::link_diode" }
+    set diode_width [$diode_master getWidth]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set origin [[lindex [$block getRows] 0] getBBox]
+    set count 0
+    foreach row [$block getRows] {
+        if {![string match link_row_* [$row getName]]} continue
+        set row_box [$row getBBox]
+        set y [$row_box yMin]
+        # The taps of the row
+        set taken {}
+        foreach other [$block getInsts] {
+            set other_box [$other getBBox]
+            if {[$other_box yMin] == $y && [$other_box xMin] >= [$row_box xMin] && [$other_box xMax] <= [$row_box xMax]
+                    && ![[$other getMaster] isBlock]} {
+                lappend taken [list [$other_box xMin] [$other_box xMax]]
+            }
+        }
+        # The partition whose face the row runs along: the nearest one above or below it
+        set face ""
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "hcm_partition"} continue
+            set box [$inst getBBox]
+            if {[$box xMin] > [$row_box xMin] || [$box xMax] < [$row_box xMax]} continue
+            if {[$box yMax] <= $y && $y - [$box yMax] < round(10.0 * [$block getDbUnitsPerMicron])} { set face [list $inst north] }
+            if {[$box yMin] >= [$row_box yMax] && [$box yMin] - [$row_box yMax] < round(10.0 * [$block getDbUnitsPerMicron])} { set face [list $inst south] }
+        }
+        if {$face eq ""} { error "floorplan: no partition face beside [$row getName]" }
+        lassign $face inst side
+        set box [$inst getBBox]
+        set orientation [$row getOrient]
+        set placed 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+            set pin_box [$iterm getBBox]
+            if {($side eq "south" && [$pin_box yMin] > [$box yMin]) || ($side eq "north" && [$pin_box yMax] < [$box yMax])} continue
+            # Only the links, whose driver is another partition's output
+            set link 0
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq "hcm_partition"} { set link 1 }
+            }
+            if {!$link} { error "floorplan: [$inst getName]/[[$iterm getMTerm] getName] on [$row getName]'s face is no link" }
+            set centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            set x_grid [expr {[$origin xMin] + round(($centre - $diode_width / 2 - [$origin xMin]) / double($site_width)) * $site_width}]
+            set place ""
+            foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+                set x [expr {$x_grid + $shift * $site_width}]
+                if {$x < [$row_box xMin] || $x + $diode_width > [$row_box xMax]} continue
+                set free 1
+                foreach span $taken {
+                    if {[lindex $span 0] < $x + $diode_width && [lindex $span 1] > $x} { set free 0; break }
+                }
+                if {$free} { set place $x; break }
+            }
+            if {$place eq ""} { error "floorplan: no place for the diode of [$inst getName]/[[$iterm getMTerm] getName]" }
+            lappend taken [list $place [expr {$place + $diode_width}]]
+            set diode [odb::dbInst_create $block $diode_master "link_diode_[$inst getName]_${side}_$placed"]
+            if {$diode eq "NULL"} { error "floorplan: could not make the diode of [$inst getName]/[[$iterm getMTerm] getName]" }
+            $diode setOrient $orientation
+            $diode setLocation $place $y
+            $diode setPlacementStatus FIRM
+            [$diode findITerm DIODE] connect $net
+            incr placed
+        }
+        if {!$placed} { error "floorplan: no link inputs beside [$row getName]" }
+        # A well tap on every third free site of a run, so that no run is longer than two sites
+        set tap_master [[ord::get_db] findMaster $::kit_tap_cell]
+        if {[$tap_master getWidth] != $site_width} { error "floorplan: $::kit_tap_cell is not one site wide" }
+        if {$diode_width > 2 * $site_width} { error "floorplan: $::link_diode is wider than two sites" }
+        set taps 0
+        set run 0
+        for {set x [$row_box xMin]} {$x + $site_width <= [$row_box xMax]} {incr x $site_width} {
+            set free 1
+            foreach span $taken {
+                if {[lindex $span 0] < $x + $site_width && [lindex $span 1] > $x} { set free 0; break }
+            }
+            if {!$free} {
+                set run 0
+                continue
+            }
+            incr run
+            if {$run < 3} continue
+            set run 0
+            set tap [odb::dbInst_create $block $tap_master "link_tap_[$inst getName]_${side}_$taps"]
+            if {$tap eq "NULL"} { error "floorplan: could not make a tap in [$row getName]" }
+            $tap setOrient $orientation
+            $tap setLocation $x $y
+            $tap setPlacementStatus FIRM
+            incr taps
+        }
+        puts "floorplan: $placed link diodes and $taps more taps in [$row getName], beside the $side face of [$inst getName]"
+        incr count $placed
+    }
+    return $count
+}
+puts "floorplan: [place_link_diodes] link diodes in the link rows"
 
 # Power grid: met1 rails, met4 and met5 straps over the core, and macro grids that join the
 # partitions' met4 pins and the SRAMs' rings from met5

@@ -25,11 +25,11 @@ set mend_repeater sky130_fd_sc_hd__clkbuf_16
 set mend_hold_margin 0.03
 
 # Cells that abut a neighbour too closely, as {cell neighbour}: the cell is legalized again with a
-# site of room on the neighbour's side. Sign-off S14 of run R14 found npc.2 (nitride poly cut
-# spacing, 0.27 um) at (994.60, 368.32) um, where _36960_ (o21ai_1) abuts _36799_ (and2_0) on its
-# right in one row. A pair that no longer abuts fails the stage, since the list then belongs to
-# another layout.
-set mend_spacing {{_36960_ _36799_}}
+# site of room on the neighbour's side. The pairs come from a sign-off DRC report of this layout
+# (npc.2, nitride poly cut spacing, 0.27 um, seen between an o21ai_1 and an and2_0 abutting in
+# one row), and name the cells of one layout only: a pair that no longer abuts fails the stage.
+# The list is empty for a layout whose sign-off found no such fault.
+set mend_spacing {}
 
 open_stage $build/5_eco.odb
 source flow/$level/clock.tcl
