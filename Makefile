@@ -66,7 +66,7 @@ $(PARTITION)/stamps/place: $(PARTITION)/2_floorplan.odb flow/hcm_partition/setup
 $(PARTITION)/3_place.odb: $(PARTITION)/stamps/place
 	$(call run,place-partition,$(PARTITION)/place.log,env LEVEL=hcm_partition openroad -no_init -exit flow/lib/place.tcl)
 
-$(PARTITION)/stamps/views: $(PARTITION)/3_place.odb flow/hcm_partition/setup.tcl flow/lib/views.tcl scripts/sram_views.py \
+$(PARTITION)/stamps/views: $(PARTITION)/3_place.odb flow/hcm_partition/setup.tcl flow/lib/views.tcl flow/lib/abstract_pins.tcl scripts/sram_views.py \
 		$(LIBRARY) $(PARTITION_SDC) FORCE
 	$(stamp)
 
@@ -136,7 +136,7 @@ $(PARTITION)/6_final.gds: $(PARTITION)/stamps/gds
 		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 		--gds $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds)
 
-$(PARTITION)/stamps/views_final: $(PARTITION)/6_final.odb flow/lib/views_final.tcl scripts/sram_views.py $(BACKEND) FORCE
+$(PARTITION)/stamps/views_final: $(PARTITION)/6_final.odb flow/lib/views_final.tcl flow/lib/abstract_pins.tcl scripts/sram_views.py $(BACKEND) FORCE
 	$(stamp)
 
 # The routed views go to a folder of their own, so that the top keeps its placed views until it
@@ -149,7 +149,7 @@ $(PARTITION)/final/views.done: $(PARTITION)/stamps/views_final
 
 # Views of the globally routed partition, so that the top's back end can start while the partition
 # is routed in detail
-$(PARTITION)/stamps/views_early: $(PARTITION)/5_1_grt.odb flow/lib/views_final.tcl scripts/sram_views.py $(BACKEND) FORCE
+$(PARTITION)/stamps/views_early: $(PARTITION)/5_1_grt.odb flow/lib/views_final.tcl flow/lib/abstract_pins.tcl scripts/sram_views.py $(BACKEND) FORCE
 	$(stamp)
 
 # The view files themselves, so that the top's stamps hash their content

@@ -384,11 +384,12 @@ three corners, each in a session of its own.
      - the constraints of mode ``func`` and mode ``shift`` as sign-off reads
        them, at each corner, since the SRAMs' derates follow the corner
    * - LEF
-     - the abstract, with a stub antenna gate area of 0.06 um2 on each
-       input and no diffusion area on any pin. The block's gates, diodes and
-       drivers join their pins through its own metal, on layers the abstract
-       does not show, so count no diffusion from an output pin, and leave
-       room for the block's own metal in the wires that you bring to an input
+     - the abstract, with the gate area of the block's cells on each
+       input's net (0.06 um2 where the net reaches no gate) and no diffusion
+       area on any pin. The block's gates, diodes and drivers join their pins
+       through its own metal, on layers the abstract does not show, so count
+       no diffusion from an output pin, and leave room for the block's own
+       metal in the wires that you bring to an input
    * - Verilog
      - the final netlist with and without supply pins. The top's netlist
        names the partition and the SRAMs as cells.

@@ -12,6 +12,7 @@ foreach name {HANDOFF_CORNER HANDOFF_MODE HANDOFF_OUT} {
 }
 
 source scripts/level_session.tcl
+source flow/lib/abstract_pins.tcl
 
 # One corner and one task a session, since a mode's constraints can't be taken back once they are
 # read. HANDOFF_MODE view writes the timing view (and at the slow corner the netlists and the
@@ -80,9 +81,11 @@ foreach low [lrange $heights 0 end-1] high [lrange $heights 1 end] {
 set lef $out/$design_top.lef
 write_abstract_lef -bloat_occupied_layers $lef
 
-# The stub gate area on each input, and one obstruction over the whole outline on each layer, as
-# in the level's own views; the cut below then frees the notch
-puts [exec python3 scripts/sram_views.py --lef $lef]
+# Gate areas of the cells on each input's net, no diffusion areas, and one obstruction over the
+# whole outline on each layer, as in the level's own views; the cut below then frees the notch
+write_port_pins $out/$design_top.pins
+puts [exec python3 scripts/sram_views.py --lef $lef --pins $out/$design_top.pins --cells $kit_cell_lef]
+file delete $out/$design_top.pins
 set stream [open $lef]
 set text [read $stream]
 close $stream

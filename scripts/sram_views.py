@@ -2,9 +2,11 @@
 """Run-time copies of the kit's SRAM views, and antenna gate areas for an abstract LEF.
 
     sram_views.py OUTPUT_FOLDER       copies of the SRAMs' Liberty and LEF
-    sram_views.py --lef FILE          gives the signal inputs of a block's abstract FILE the stub
-                                      gate area, and spreads its obstructions over the outline,
-                                      in place
+    sram_views.py --lef FILE --pins PINS --cells CELL_LEF
+                                      gives FILE's inputs the gate areas of the cells on their
+                                      nets (PINS, written by flow/lib/abstract_pins.tcl, with the
+                                      areas from CELL_LEF), and no pin a diffusion area, and
+                                      spreads its obstructions over the outline, in place
 """
 
 import os
@@ -65,53 +67,96 @@ def outline_obstructions(text, name):
     return text[: block.start(2)] + body + text[block.end(2) :]
 
 
-# Give each signal input of a block's abstract the stub gate area, and no antenna values else.
-# Inside the block a port's net reaches its gates and diodes, and an output's driver, through the
-# block's own metal, on layers that the abstract does not show. In the layout a diffusion counts
-# only from the metal that joins it, so a diffusion area on the abstract's pin would count from
-# the pin's layer what may count only from a higher one. The stub, smaller than any cell's gate,
-# leaves room for the block's own metal to the gate.
-def abstract_antenna(text, name):
+# Antenna areas of the kit's cell pins: {(cell, pin): (gate area, diffusion area)}
+def cell_antenna_areas(text):
+    areas = {}
+    cell = pin = None
+    for line in text.splitlines():
+        words = line.split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            cell = words[1]
+        elif len(words) >= 2 and words[0] == "PIN" and cell:
+            pin = words[1]
+            areas[(cell, pin)] = [0.0, 0.0]
+        elif len(words) >= 2 and words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and pin:
+            areas[(cell, pin)][0 if words[0] == "ANTENNAGATEAREA" else 1] += float(words[1])
+        elif len(words) >= 2 and words[0] == "END" and words[1] == pin:
+            pin = None
+    if not areas:
+        sys.exit("sram: no cell pins found in the cell LEF")
+    return areas
+
+
+# Give each input of a block's abstract the gate area of the cells on its net inside the block,
+# and no pin a diffusion area. Inside the block a driver or a diode joins its port through the
+# block's own metal, on layers that the abstract does not show, and in the layout a diffusion
+# counts only from the metal that joins it: a diffusion area on the abstract's pin would count it
+# from the pin's layer. An input whose net reaches no gate keeps the stub gate area, as an SRAM's
+# pins do.
+def port_antenna(text, name, pins_text, areas):
+    ports = {}
+    for line in pins_text.splitlines():
+        words = line.split()
+        if len(words) < 2:
+            sys.exit(f"sram: unparsed line in the port list of {name}: {line!r}")
+        if words[1] == "SUPPLY":
+            if len(words) != 2:
+                sys.exit(f"sram: unparsed line in the port list of {name}: {line!r}")
+            ports[words[0]] = None
+            continue
+        if words[1] not in ("INPUT", "OUTPUT"):
+            sys.exit(f"sram: {name}: port {words[0]} is {words[1]}, neither INPUT nor OUTPUT")
+        gate = 0.0
+        for term in words[2:]:
+            cell, _, pin = term.rpartition("/")
+            if (cell, pin) not in areas:
+                sys.exit(f"sram: {name}: {term} on port {words[0]} is not in the cell LEF")
+            # The kit's diode gives its pin a gate area too, which is no gate
+            if "__diode_" not in cell:
+                gate += areas[(cell, pin)][0]
+        ports[words[0]] = gate if words[1] == "INPUT" else None
     if "ANTENNAGATEAREA" in text or "ANTENNADIFFAREA" in text:
         sys.exit(f"sram: {name} already has antenna areas")
-    inputs = outputs = supplies = 0
+    done = set()
+    stub = inputs = 0
 
-    def add_area(match):
-        nonlocal inputs, outputs, supplies
-        body = match.group(0)
-        direction = re.search(r"^\s*DIRECTION\s+(\w+)\s*;", body, flags=re.M)
-        use = re.search(r"^\s*USE\s+(\w+)\s*;", body, flags=re.M)
-        if not direction:
-            sys.exit(f"sram: {name}: pin {match.group(2)} has no DIRECTION")
-        if use and use.group(1) in ("POWER", "GROUND"):
-            supplies += 1
-            return body
-        if direction.group(1) == "OUTPUT":
-            outputs += 1
-            return body
-        if direction.group(1) != "INPUT":
-            sys.exit(f"sram: {name}: signal pin {match.group(2)} is {direction.group(1)}, neither INPUT nor OUTPUT")
+    def add_areas(match):
+        nonlocal stub, inputs
+        pin = match.group(2)
+        if pin not in ports:
+            sys.exit(f"sram: {name}: pin {pin} is not in the port list")
+        done.add(pin)
+        if ports[pin] is None:
+            return match.group(0)
+        gate = ports[pin]
         inputs += 1
-        indent = re.match(r"\s*", body[direction.start():]).group(0).lstrip("\n")
-        return body[: direction.end()] + f"\n{indent}ANTENNAGATEAREA {GATE_AREA} ;" + body[direction.end() :]
+        if gate == 0.0:
+            stub += 1
+            gate = float(GATE_AREA)
+        return match.group(0) + f"{match.group(3)}ANTENNAGATEAREA {gate:.6f} ;\n"
 
-    result = re.sub(r"^(\s*)PIN\s+(\S+)\s*\n.*?^\s*END\s+\2\s*$", add_area, text, flags=re.M | re.S)
-    if inputs == 0 or outputs == 0:
-        sys.exit(f"sram: {name}: {inputs} inputs and {outputs} outputs found, expected both")
-    print(f"sram: {name}: stub gate area on {inputs} inputs, none on {outputs} outputs and {supplies} supply pins")
+    result = re.sub(r"^(\s*)PIN\s+(\S+)\s*\n(\s*)DIRECTION\s+\w+\s*;\n", add_areas, text, flags=re.M)
+    missing = sorted(set(ports) - done)
+    if missing:
+        sys.exit(f"sram: {name}: {len(missing)} ports without a PIN and DIRECTION in the abstract, first {missing[0]}")
+    print(f"sram: {name}: gate areas from the cells on {inputs} inputs, the stub gate area on {stub} of them")
     return result
 
 
 def main():
-    if len(sys.argv) == 3 and sys.argv[1] == "--lef":
+    if len(sys.argv) == 7 and sys.argv[1] == "--lef" and sys.argv[3] == "--pins" and sys.argv[5] == "--cells":
         with open(sys.argv[2]) as source:
             lef = source.read()
-        lef = outline_obstructions(abstract_antenna(lef, sys.argv[2]), sys.argv[2])
+        with open(sys.argv[4]) as source:
+            pins_text = source.read()
+        with open(sys.argv[6]) as source:
+            areas = cell_antenna_areas(source.read())
+        lef = outline_obstructions(port_antenna(lef, sys.argv[2], pins_text, areas), sys.argv[2])
         with open(sys.argv[2], "w") as target:
             target.write(lef)
         return
     if len(sys.argv) != 2:
-        sys.exit("usage: sram_views.py OUTPUT_FOLDER | --lef FILE")
+        sys.exit("usage: sram_views.py OUTPUT_FOLDER | --lef FILE --pins PINS --cells CELL_LEF")
     folder = sys.argv[1]
     os.makedirs(folder, exist_ok=True)
     for macro in MACROS:

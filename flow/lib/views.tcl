@@ -2,6 +2,7 @@
 
 source flow/lib/load.tcl
 source flow/lib/report.tcl
+source flow/lib/abstract_pins.tcl
 
 # One corner only: with several loaded, every view would get the slow clock-to-output
 set corner $::env(VIEW_CORNER)
@@ -19,7 +20,9 @@ puts "views: wrote $build/${design_top}_$corner.lib"
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/$design_top.lef
-    # The stub gate area on the inputs and obstructions over the outline, as in the routed views
-    exec python3 scripts/sram_views.py --lef $build/$design_top.lef
+    # Gate areas from the cells on each input's net and obstructions over the outline, as in the
+    # routed views
+    write_port_pins $build/$design_top.pins
+    exec python3 scripts/sram_views.py --lef $build/$design_top.lef --pins $build/$design_top.pins --cells $kit_cell_lef
     puts "views: wrote $build/$design_top.lef"
 }

@@ -2,6 +2,7 @@
 
 source flow/lib/load.tcl
 source flow/lib/report.tcl
+source flow/lib/abstract_pins.tcl
 source flow/lib/report_tree.tcl
 
 # One corner only: with several loaded, every view would get the slow clock-to-output. VIEW_STAGE=grt
@@ -38,10 +39,11 @@ puts "views: wrote $views/${design_top}_$corner.lib"
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design_top.lef
-    # The abstract has no antenna values: each input gets the stub gate area, and no pin a
-    # diffusion area, since the partition's gates, diodes and drivers join their pins through its
-    # own metal (scripts/sram_views.py). Its obstructions cover the outline, so that it is the
-    # same at every stage.
-    exec python3 scripts/sram_views.py --lef $views/$design_top.lef
+    # The abstract has no antenna values: give each input the gate area of the cells on its net
+    # inside the partition (its port buffer), and no pin a diffusion area, since the partition's
+    # drivers and diodes join their pins through its own metal (scripts/sram_views.py). Its
+    # obstructions cover the outline, so that it is the same at every stage.
+    write_port_pins $views/$design_top.pins
+    exec python3 scripts/sram_views.py --lef $views/$design_top.lef --pins $views/$design_top.pins --cells $kit_cell_lef
     puts "views: wrote $views/$design_top.lef"
 }
