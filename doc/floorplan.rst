@@ -95,23 +95,6 @@ These rows first run east to the hub's rows at their height, so that the
 grid's rails join theirs, and are cut back with their taps after the grid is
 built; the channel's soft blockage keeps other logic out.
 
-Each link crosses its channel as a straight met2 wire from one partition's
-output pin to the next one's input pin, and each partition joins its driver
-and its gates to those pins through its own metal. The partition's abstract
-gives each input the stub gate area of 0.06 um2 and no pin a diffusion area
-(the integration notes, hand-off views), so the links need antenna diodes at
-the top, and the halos leave no row beside their pins. One row runs along
-each of the six link faces, 3 um from the face and over the span of its pins
-and 10 um beyond. The floorplan puts a diode
-(``sky130_fd_sc_hd__diode_2``) for each link input into the row of its face,
-at the nearest free site to its pin, and then puts a well tap on every
-third free site of a run, all held in place. No run of free sites is then
-longer than two sites: room for another diode or a filler, and too narrow
-for any logic cell, so that no legalization can put one there. With longer
-runs free, placement legalized the west edge's long-wire buffers into these
-rows. The floorplan check accepts taps and diodes in these rows, and nothing
-else.
-
 Rows and taps
 ~~~~~~~~~~~~~
 
@@ -163,6 +146,17 @@ the same x as ``low_in[p]``, and ``high_in[p]`` at the same x as
 The floorplan check (``scripts/check_floorplan``) holds the placed design to
 these rules, with the utilization, keep-outs, pin sides, macro orientations,
 scan chains and routing layers.
+
+Each input of the partition has an antenna diode (``sky130_fd_sc_hd__diode_2``)
+of its own inside the partition, in the row nearest its pin, held in place;
+the partition's global-route stage puts them there before any route and
+prints how far the furthest stands from its pin. The top brings its wires to a pin that the partition's own metal
+joins to a gate, often tens of microns inside. The abstract shows the top
+neither that metal nor, since they join their pins through it, the
+partition's drivers and diodes: it gives each input the gate area of the
+cells on its net and no pin a diffusion area. So the top counts its own metal
+against the partition's gate, and the diode beside the pin protects the two
+together in the layout.
 
 Scan chains
 ~~~~~~~~~~~

@@ -566,15 +566,6 @@ proc check_top {} {
             lappend cells [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [$inst getName]]
         }
     }
-    # The rows along the link faces of the channels hold the links' antenna diodes beside their
-    # pins, and their taps (flow/hcm/floorplan.tcl): those two may stand in a halo
-    set link_rows {}
-    foreach row [$::block getRows] {
-        if {[string match link_row_* [$row getName]]} {
-            set box [$row getBBox]
-            lappend link_rows [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-        }
-    }
     foreach inst $macros {
         foreach face [pin_faces [$inst getMaster]] {
             set strip [face_strip $inst $face $::halo]
@@ -587,29 +578,17 @@ proc check_top {} {
             set constant [face_constant $inst $face]
             set intruders {}
             set ties 0
-            set row_cells 0
             foreach cell $cells {
                 if {![overlaps $strip [lrange $cell 0 3]]} continue
                 set master [[[$::block findInst [lindex $cell 4]] getMaster] getName]
-                set in_link_row 0
-                foreach row $link_rows {
-                    lassign $row rx0 ry0 rx1 ry1
-                    lassign $cell cx0 cy0 cx1 cy1
-                    if {$cx0 >= $rx0 - 0.001 && $cx1 <= $rx1 + 0.001 && $cy0 >= $ry0 - 0.001 && $cy1 <= $ry1 + 0.001} { set in_link_row 1 }
-                }
                 if {$constant && $master in [list $::kit_tie_cell $::kit_tap_cell]} {
                     incr ties
-                } elseif {$in_link_row && $master in [list $::kit_tap_cell $::link_diode]} {
-                    incr row_cells
                 } else {
                     lappend intruders [lindex $cell 4]
                 }
             }
             if {$constant} {
                 passed "keep-out: the $face face of [$inst getName] carries only constants, $ties tie and tap cells in its halo"
-            }
-            if {$row_cells} {
-                passed "keep-out: the $face face of [$inst getName] has $row_cells tap and diode cells of its link row in its halo"
             }
             if {[llength $intruders]} {
                 problem "keep-out: [llength $intruders] cells within $::halo um of the $face face of [$inst getName], such as [lrange $intruders 0 2]"

@@ -75,8 +75,6 @@ set channel 40.0
 # Rows along the middle of each channel, for the west edge's port buffers (flow/hcm/floorplan.tcl)
 set channel_row_band 11.0
 set halo 20.0
-# The antenna diode beside each link input, in the link rows of the channels (flow/hcm/floorplan.tcl)
-set link_diode sky130_fd_sc_hd__diode_2
 # The hub gave the partition 30.36 um of its first 330 um, so that the bitmap column keeps its
 # place beside the notch
 set hub_width 299.64

@@ -40,8 +40,8 @@ if {[$port_net getName] eq "scan_out\[0\]"} { $port_net rename "scan_out_0_port"
 $tie rename "scan_out\[0\]"
 if {[$tie getName] ne "scan_out\[0\]"} { error "case: the tie-low net kept its name [$tie getName]" }
 puts "case: renamed the tie-low net $old_name to scan_out\[0\]"
-# A cell of the hub moved into the channel below u_partition_1, into the link row under the middle
-# of its south face's pins, where only the row's taps and the links' diodes may stand
+# A cell of the hub moved into the channel below u_partition_1, 10 um from the middle of its south
+# face's pins, where the links need their routing room
 set partition [$block findInst u_partition_1]
 set xs {}
 foreach iterm [$partition getITerms] {
@@ -49,17 +49,11 @@ foreach iterm [$partition getITerms] {
     if {[$pin yMin] <= [[$partition getBBox] yMin]} { lappend xs [$pin xMin] }
 }
 set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-set y ""
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[string match link_row_* [$row getName]] && [$box yMax] <= [[$partition getBBox] yMin]
-            && ($y eq "" || [$box yMin] > $y)} { set y [$box yMin] }
-}
-if {$y eq ""} { error "case: no link row below u_partition_1" }
+set y [expr {[[$partition getBBox] yMin] - 10 * [$block getDbUnitsPerMicron]}]
 set moved NULL
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $kit_tap_cell && [$inst getPlacementStatus] eq "PLACED"} { set moved $inst; break }
 }
 $moved setLocation $x $y
-puts "case: moved [$moved getName] to ([expr {$x / 1000.0}], [expr {$y / 1000.0}]), into the link row below u_partition_1's link pins"
+puts "case: moved [$moved getName] to ([expr {$x / 1000.0}], [expr {$y / 1000.0}]), below u_partition_1's link pins"
 write_db build/hcm/floorplan_bad_lockup.odb

@@ -19,6 +19,26 @@ and under the notch (blue), and the pins in red (inputs) and cyan (outputs), as
 run R15 drew it. The partition after routing is in
 runs/hcm_partition_final.png, the same as in release 1.0.
 
+## Antennas across the partition edge (run R16, not finished)
+
+Run R15's GDS, read with the metal and gates inside the partitions and the
+SRAMs, breaks the antenna rule on ten nets into the partitions, which
+`check_antennas` and sign-off S15 did not see: `high_in[20]` and `high_in[23]`
+of three partitions on met2 (up to 514 against the limit of 400) and four
+`window_data` inputs on met3 (up to 537). The abstract counted the top's metal
+against the partition's gate but not the partition's own metal between the
+pin and that gate, which reaches tens of microns on many inputs. The flow
+now puts a diode beside each of the partition's 714 input pins inside the
+partition, before any route, and the abstract gives each input the gate area
+of the partition's cells on its net and no pin a diffusion area, since the
+partition's drivers and diodes join their pins through its own metal. The
+mend stage's named cell pair, which belonged to run R15's layout, is gone.
+Run R16 (runs/R16_partition_antennas.rst) records the cause, the measurements
+and the trials. Neither level has been laid out to the end with the diodes,
+so the change is not signed off, the ten nets have not been measured again,
+and the figures below are still those of runs R14 and R15, whose top breaks
+the antenna rule in its GDS.
+
 ## The resync mend, laid out anew (runs R14 and R15)
 
 A resync written while a word taken before it still waited for its ring slot
@@ -61,7 +81,7 @@ they rest on the SRAMs' typical-only views):
 | clock-pin slew at typical | 150 ps | 126.1 ps at the top's worst register clock pin (S15 `clocks`) | met |
 | slew and capacitance limits | Liberty and SDC | none over at any corner, both modes (S15 `electrical`); partition none (S14) | met |
 | DRC and LVS | clean | clean at both levels (S15 top, S14 partition) | met |
-| antenna rules | none broken | none (S15, S14) | met |
+| antenna rules | none broken | none to sign-off (S15, S14), but the top's GDS read with the partitions' and SRAMs' own metal and gates breaks the rule on 10 nets into the partitions, up to 537 against 400 (run R16's record) | not met |
 | hold buffers | under 8% of cell area | top 0.18% (66 cells), partition 0.65% (138), R15 own checks | met |
 | static IR drop | 2.0% at the top | 0.274% on `VGND`, 0.251% on `VPWR` (S15, estimate) | met |
 | RTL coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% of lines, 99.2% of branches; 29 of 30 and 19 of 20 (S15) | met |
@@ -79,8 +99,8 @@ run: one `make signoff` from a clean checkout, since the layout was made stage
 by stage. The global router leaves long clock nets that drive no register on
 met1 to met3 although the floorplan sets met4 and met5 for them (run R15's
 record); the mend's repeaters answer it on this layout, and its cause was not
-found. The mend names one cell pair for the npc.2 fault, which belongs to
-this layout alone.
+found. At commit 8022e95 the mend named one cell pair for the npc.2 fault,
+which belonged to this layout alone; its list is now empty.
 
 ## Release 1.0
 
@@ -91,7 +111,9 @@ from the RTL to GDS, wrote the hand-off views, and ended with
 `--record`). The project's own checks and both simulations passed in the same
 run, and `signoff run --release` then gave `SIGNOFF PASS` on both levels (28
 and 31 items). The block is signed off
-at the specification's targets. Release 1.0's RTL has the resync defect of
+at the specification's targets by `signoff`; its top's GDS was not read with
+the partitions' own metal and gates, which run R16 found to break the
+antenna rule on run R15's top. Release 1.0's RTL has the resync defect of
 design review row S6, which the layout below mends.
 
 The release run rebuilt every database of both levels byte for byte as the
@@ -119,7 +141,7 @@ the SRAMs' timing are estimates, because the macros have typical-only views.
 | skew across both levels | at most 0.7 ns | 0.542 ns at slow, 0.156 ns at fast (flat, extracted); the partition's own skew is 0.507 ns at slow | met, 158 ps of margin |
 | clock-pin slew at typical | 150 ps | both levels pass `clocks`; the top's worst register clock pin 143.2 ps (sign-off), 0.234 ns at slow (own check) | met |
 | slew and capacitance limits | Liberty and SDC | none over at any corner at either level (sign-off); the top's worst slew at slow 0.527 ns for 0.75 at ``u_charge_2.u_macro/addr0[8]`` | met |
-| antenna rules | none broken | none at either level (sign-off) | met |
+| antenna rules | none broken | none at either level (sign-off; the top's GDS was not read with the partitions' own metal, see run R16) | met to sign-off |
 | DRC and LVS | clean | both levels clean; the top reads the partition as a black box that passed its own run, and 0 of 36,873 signal nets are open | met |
 | hold buffers | under 8% of cell area | partition 0.65% (138 cells, 129 on the neighbour links), top 0.22% (77 cells, 55 on scan paths) | met |
 | static IR drop | 3% per rail (2.0% top, 1.0% partition) | partition 0.010%; top 0.27% on `VGND`, 0.25% on `VPWR`, an estimate, since the SRAMs' power is what their views state | met |
@@ -285,11 +307,12 @@ run). After detailed routing, and again at the end of the ECO, each level runs
 antenna rounds (diodes by `repair_antennas`, then the router's full schedule,
 each round in an OpenROAD session of its own); `PARTITION_ANTENNA_ROUNDS` and
 `TOP_ANTENNA_ROUNDS` override the number of rounds after detailed routing (0
-leaves them out). After its ECO the top runs the mend stage
+leaves them out). The partition's global-route stage first puts an antenna
+diode beside each of its input pins. After its ECO the top runs the mend stage
 (`flow/hcm/mend.tcl`, `make mend-top`): a repeater halfway to each group of
 far loads of a clock net over 0.70 ns of slew at the slow corner, a site of
-room beside each cell of its named list, a hold repair on its own extraction,
-and antenna rounds.
+room beside each cell of its named list (empty at present), a hold repair on
+its own extraction, and antenna rounds.
 
 ## Hand-off views
 
@@ -311,7 +334,7 @@ them into `build/` in the same layout and keep make from rebuilding them:
 | file (LEVEL is `hcm` or `hcm_partition`) | content |
 |---|---|
 | `LEVEL.gds` | layout; the top's holds the routed partition and both SRAMs, checked shape for shape against the partition's own GDS by `scripts/handoff_gds.py` |
-| `LEVEL.lef` | abstract: pins, and every used layer obstructed over the outline (the notch stays free), with antenna gate areas on the inputs |
+| `LEVEL.lef` | abstract: pins, and every used layer obstructed over the outline (the notch stays free), with the gate area of the cells on each input's net and no diffusion areas |
 | `LEVEL_ss_100C_1v60.lib`, `LEVEL_tt_025C_1v80.lib`, `LEVEL_ff_n40C_1v95.lib` | timing views of mode `func` with propagated clocks, written without the driving cells of the constraints; `scan_en` is left free, so the scan pins keep their arcs |
 | `LEVEL.v`, `LEVEL_power.v` | final netlist without and with the supply pins |
 | `LEVEL_ss_100C_1v60.spef`, `LEVEL_tt_025C_1v80.spef`, `LEVEL_ff_n40C_1v95.spef` | the final stage's extraction of each corner |
