@@ -102,6 +102,20 @@ database: 714 diodes, the furthest 8.44 um from its pin's centre; global
 routing without overflow, setup -0.009 ns and hold +0.056 ns after the repair,
 9 nets over the antenna rules.
 
+The top
+-------
+
+The top's floorplan and placement are commit c4cd47c's, and its placement
+equals run R14's (setup -0.731 ns with ideal clocks). On the globally routed
+partition's views (``TOP_VIEWS=early``), with the new abstract: after the
+tree, setup +0.129 ns and hold +0.080 ns; global routing without overflow;
+the diode repair found 1,206 nets over the rules and put in 3,125, 879, 334,
+124 and 39 diodes in five rounds (4,501), leaving 9 nets over the rules;
+after the repair that follows, 18 pins over their slew limit, setup
+-0.026 ns (the stage's floor is -0.1 ns) and hold +0.049 ns; skew across both
+levels 0.342 ns at slow. Run R14's global route, on the old abstract, ended
+with 11 nets over the rules and 9 slew pins.
+
 Not done
 --------
 

@@ -554,6 +554,17 @@ corner, see the budgets document).
      - 0 markers; clean at sign-off
      - 358,928 (top)
      - R15_mend.rst
+   * - R16
+     - 5ee7187
+     - both
+     - partition rebuilt to the end (equal to run R14), then again from its tree with a diode beside each input; top to global routing on the globally routed partition's views, and to detailed routing (in progress at the record); not finished, not signed off
+     - partition -0.009, top -0.026 (global routes)
+     - 
+     - partition +0.056, top +0.049 (global routes)
+     - 0
+     - 
+     - 
+     - R16_partition_antennas.rst
 
 The layout pictures are ``hcm_place.png`` and ``hcm_partition_place.png``
 (cell density after detailed placement) and ``hcm_final.png`` and

@@ -19,6 +19,13 @@ set route_global_padding 1
 if {[file exists flow/$level/route_antennas.tcl]} { source flow/$level/route_antennas.tcl }
 if {$route_global_padding} { set_placement_padding -global -left 1 -right 1 }
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
+# The partition's input diodes stand held at a site of room from held cells and keep no padding
+# of their own (flow/lib/global_route.tcl); a padding is not kept in the database
+set input_diodes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match input_diode_* [$inst getName]]} { lappend input_diodes [sta::find_instance [$inst getName]] }
+}
+if {[llength $input_diodes]} { set_placement_padding -instances $input_diodes -left 0 -right 0 }
 
 set report [file rootname $::env(ANTENNA_OUT)].drc.rpt
 set violations [check_antennas]

@@ -16,6 +16,13 @@ set_propagated_clock [all_clocks]
 set_dont_use $kit_dont_use
 set_placement_padding -global -left 1 -right 1
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
+# The partition's input diodes stand held at a site of room from held cells and keep no padding
+# of their own (flow/lib/global_route.tcl); a padding is not kept in the database
+set input_diodes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match input_diode_* [$inst getName]]} { lappend input_diodes [sta::find_instance [$inst getName]] }
+}
+if {[llength $input_diodes]} { set_placement_padding -instances $input_diodes -left 0 -right 0 }
 set block [ord::get_db_block]
 
 # Extract a database in a session of its own, and read its parasitics

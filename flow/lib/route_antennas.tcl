@@ -27,6 +27,13 @@ open_stage $build/5_route_antennas.odb
 source flow/$level/clock.tcl
 if {$route_global_padding} { set_placement_padding -global -left 1 -right 1 }
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
+# The partition's input diodes stand held at a site of room from held cells and keep no padding
+# of their own (flow/lib/global_route.tcl); a padding is not kept in the database
+set input_diodes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match input_diode_* [$inst getName]]} { lappend input_diodes [sta::find_instance [$inst getName]] }
+}
+if {[llength $input_diodes]} { set_placement_padding -instances $input_diodes -left 0 -right 0 }
 
 set violations [check_antennas -report_file $build/5_route.antenna.rpt]
 puts "route: $violations nets break the antenna rules"
