@@ -100,7 +100,14 @@ its final figures equal run R14's (setup +0.429 ns, hold +0.031 ns, 138 hold
 cells, 219,215 um2, 51.0%). With the diodes, from the same clock-tree
 database: 714 diodes, the furthest 8.44 um from its pin's centre; global
 routing without overflow, setup -0.009 ns and hold +0.056 ns after the repair,
-9 nets over the antenna rules.
+9 nets over the antenna rules. Detailed routing then ended with no marker
+and 82 nets over the antenna rules (run R14: 67). The first antenna round
+stopped on DPL-0033: the padding of zero that the global-route stage gives
+the held diodes is not kept in the database, and the round's padding of one
+site on every cell failed the placement check on the diodes and their
+neighbours. Commit f0e6eb3 gives the diodes no padding in the antenna rounds
+and the ECO too; the antenna rounds were started again from the routed
+database and had not ended when this record was written.
 
 The top
 -------
@@ -114,12 +121,32 @@ the diode repair found 1,206 nets over the rules and put in 3,125, 879, 334,
 after the repair that follows, 18 pins over their slew limit, setup
 -0.026 ns (the stage's floor is -0.1 ns) and hold +0.049 ns; skew across both
 levels 0.342 ns at slow. Run R14's global route, on the old abstract, ended
-with 11 nets over the rules and 9 slew pins.
+with 11 nets over the rules and 9 slew pins. Detailed routing (5,419 s,
+sharing the machine) ended with no marker and 92 nets over the antenna rules
+(run R14: 80); the antenna rounds had not ended when this record was written.
+This top was routed on the globally routed partition's views, and the
+partition without its input diodes: it is a look at the top's own antennas,
+not a layout to keep.
+
+A check of the GDS
+------------------
+
+Sign-off reads the partitions and the SRAMs through their abstracts, so a
+check that reads the top's GDS with their metal and gates is needed. As a
+trial in a scratch folder, Magic's ``antennacheck`` (extraction with the
+kit's Magic rules, ``antenna m1,m2,m3 sidewall 400 2200 400``) read run R14's
+partition GDS in 12 minutes and printed no fault, but its feedback was not
+saved, so that run shows nothing either way. On a copy with a 3 mm met2 wire
+added to the pin of ``high_in[20]`` it saved 91 antenna errors (22 on met2,
+69 on met3) and one "could not determine device boundary"; whether the met3
+errors stand in the unchanged GDS too was not run. No such check is in the
+project yet.
 
 Not done
 --------
 
 Neither level was laid out to the end with the diodes in this record, so
-there is no sign-off of the change, and the ten nets above have not been
-measured again. The top keeps its repair margin of 30% at global routing, and
+there is no sign-off of the change, no new layout picture, and the ten nets
+above have not been measured again; no check of the project reads the top's
+GDS with the partitions' and SRAMs' own metal. The top keeps its repair margin of 30% at global routing, and
 none after detailed routing.

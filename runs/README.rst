@@ -557,12 +557,12 @@ corner, see the budgets document).
    * - R16
      - 5ee7187
      - both
-     - partition rebuilt to the end (equal to run R14), then again from its tree with a diode beside each input; top to global routing on the globally routed partition's views, and to detailed routing (in progress at the record); not finished, not signed off
+     - partition rebuilt to the end (equal to run R14), then again from its tree with a diode beside each input, to detailed routing (antenna rounds in progress at the record); top, without those diodes, on the globally routed partition's views, to detailed routing (antenna rounds in progress); not finished, not signed off
      - partition -0.009, top -0.026 (global routes)
      - 
      - partition +0.056, top +0.049 (global routes)
      - 0
-     - 
+     - 0 markers at both levels after detailed routing
      - 
      - R16_partition_antennas.rst
 

@@ -37,7 +37,9 @@ Run R16 (runs/R16_partition_antennas.rst) records the cause, the measurements
 and the trials. Neither level has been laid out to the end with the diodes,
 so the change is not signed off, the ten nets have not been measured again,
 and the figures below are still those of runs R14 and R15, whose top breaks
-the antenna rule in its GDS.
+the antenna rule in its GDS. No check of the project yet reads the top's GDS
+with the partitions' and SRAMs' own metal and gates, which sign-off reads
+through their abstracts.
 
 ## The resync mend, laid out anew (runs R14 and R15)
 
