@@ -28,8 +28,9 @@ set mend_hold_margin 0.03
 # site of room on the neighbour's side. The pairs come from a sign-off DRC report of this layout
 # (npc.2, nitride poly cut spacing, 0.27 um, seen between an o21ai_1 and an and2_0 abutting in
 # one row), and name the cells of one layout only: a pair that no longer abuts fails the stage.
-# The list is empty for a layout whose sign-off found no such fault.
-set mend_spacing {}
+# Sign-off S16 of run R16 found npc.2 at (994.60, 368.32) um, where _36960_ (o21ai_1) abuts
+# _36799_ (and2_0) on its right: the top's placement is run R14's, whose sign-off found the same.
+set mend_spacing {{_36960_ _36799_}}
 
 open_stage $build/5_eco.odb
 source flow/$level/clock.tcl
