@@ -171,18 +171,23 @@ GDS_ANTENNA_TLEF ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 GDS_ANTENNA_OUT := $(OWN_OUT)/gds_antennas
 OWN_PARTITION_GDS ?= build/hcm_partition/6_final.gds
 OWN_TOP_GDS ?= build/hcm/6_final.gds
+# The report lists every net above this share of its limit, so that nets far below it are seen too
+GDS_ANTENNA_ABOVE ?= 0.1
 
-# Runs the check on $(1) (cell $(2)) into $(3).tsv and .log
+# Runs the check on $(1) (cell $(2)) into $(3).tsv and .log; $(4), if given, names the DEF beside it,
+# whose placed blocks and macros then name the pins, and $(5) the share of the limit above which the
+# report lists a net
 gds_antenna_run = $(PYTHON_EXE) $(CURDIR)/scripts/gds_antennas.py --gds $(1) --top $(2) --tlef $(GDS_ANTENNA_TLEF) \
-	--threads $(OWN_THREADS) --report $(3).tsv > $(3).log 2>&1
+	--threads $(OWN_THREADS) --report $(3).tsv $(if $(4),--def $(4)) $(if $(5),--report-above $(5)) > $(3).log 2>&1
 
 gds-antennas:
 	@mkdir -p $(GDS_ANTENNA_OUT)
 	@status=0; \
-	for level in hcm_partition:$(OWN_PARTITION_GDS) hcm:$(OWN_TOP_GDS); do \
+	for level in hcm_partition:$(OWN_PARTITION_GDS:.gds=) hcm:$(OWN_TOP_GDS:.gds=); do \
 		out=$(GDS_ANTENNA_OUT)/$${level%%:*}; \
-		echo "gds-antennas: $${level#*:}, log in $$out.log"; \
-		$(call gds_antenna_run,$${level#*:},$${level%%:*},$$out) || status=1; \
+		echo "gds-antennas: $${level#*:}.gds, log in $$out.log"; \
+		$(call gds_antenna_run,$${level#*:}.gds,$${level%%:*},$$out,$${level#*:}.def,$(GDS_ANTENNA_ABOVE)) \
+			|| status=1; \
 		grep '^gds-antennas: \(over\|met[1-5]: highest\|passed\|FAIL\)' $$out.log || { tail -5 $$out.log; status=1; }; \
 	done; \
 	exit $$status

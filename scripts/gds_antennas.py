@@ -57,6 +57,8 @@ def parse():
     parser.add_argument("--tlef", required=True, help="technology LEF with THICKNESS and the antenna rules")
     parser.add_argument("--report", required=True)
     parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--def", dest="def_file",
+                        help="the level's DEF, whose placed blocks and macros then name the pins by instance")
     parser.add_argument("--layers", default="met1,met2,met3,met4,met5")
     parser.add_argument("--report-above", type=float, default=0.5,
                         help="the report lists every net whose ratio is above this share of its limit")
@@ -88,6 +90,23 @@ def read_rules(path):
     return rules
 
 
+def read_instances(path):
+    """Instance names of the DEF's components by their origin in um, to name the blocks' pins."""
+    instances = {}
+    units = 1000.0
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif len(words) > 8 and words[0] == "-" and words[3] in ("+", ) and words[4] in ("FIXED", "PLACED") \
+                    and not words[2].startswith("sky130_fd_sc_hd__"):
+                instances[(round(float(words[6]) / units, 1), round(float(words[7]) / units, 1))] = words[1]
+            elif words[:1] == ["END"] and words[1:2] == ["COMPONENTS"]:
+                break
+    return instances
+
+
 def pwl_expression(points, variable):
     """The PWL as an expression of the diffusion area: linear between points, flat beyond the last."""
     expression = f"{points[-1][1]}"
@@ -97,7 +116,7 @@ def pwl_expression(points, variable):
     return expression
 
 
-def describe(layout, netlist, metal, circuit_name, cluster, props, box):
+def describe(layout, netlist, metal, circuit_name, cluster, props, box, instances):
     """One row of the report: the figures, where the net's metal lies, and the pins below it."""
     pins = []
     circuit = netlist.circuit_by_name(circuit_name)
@@ -112,7 +131,8 @@ def describe(layout, netlist, metal, circuit_name, cluster, props, box):
             if reference.name.startswith(("sky130_fd_sc_hd__", "VIA_")):
                 continue
             origin = subcircuit.trans.disp
-            pins.append(f"{reference.name}@({origin.x:.1f},{origin.y:.1f})/{name}")
+            where = instances.get((round(origin.x, 1), round(origin.y, 1)), f"{reference.name}@({origin.x:.1f},{origin.y:.1f})")
+            pins.append(f"{where}/{name}")
     centre = box.center()
     return {
         "layer": metal, "ratio": f"{props['ratio']:.1f}", "limit": f"{props['limit']:.1f}",
@@ -131,6 +151,12 @@ def main():
             print(f"gds-antennas: FAIL, no file {path}")
             return 2
     rules = read_rules(args.tlef)
+    instances = {}
+    if args.def_file:
+        if not os.path.isfile(args.def_file):
+            print(f"gds-antennas: FAIL, no file {args.def_file}")
+            return 2
+        instances = read_instances(args.def_file)
     checked = args.layers.split(",")
     for name in checked:
         if "thickness" not in rules.get(name, {}) or "pwl" not in rules.get(name, {}):
@@ -230,7 +256,7 @@ def main():
                 continue
             nets[key] = [props, box]
         for (circuit_name, cluster), (props, box) in nets.items():
-            results.append(describe(layout, netlist, metal, circuit_name, cluster, props, box))
+            results.append(describe(layout, netlist, metal, circuit_name, cluster, props, box, instances))
         print(f"gds-antennas: {metal}: {len(nets)} nets above {args.report_above:g} of the limit "
               f"({time.time() - start:.0f} s)")
 
