@@ -192,14 +192,15 @@ gds-antennas:
 	done; \
 	exit $$status
 
-# The check must fail on the partition's GDS with a 3 mm met2 wire from high_in[20], and name it
+# The check must fail on the partition's GDS with a 3 mm met2 wire from high_in[20], and name it; the limit
+# is the one at the net's diffusion, which the input diode beside the pin raises above 400
 gds-antennas-bad:
 	@mkdir -p $(GDS_ANTENNA_OUT)
 	@$(PYTHON_EXE) tests/cases/gds_antenna_bad.py --gds $(OWN_PARTITION_GDS) --top hcm_partition \
 		--out $(GDS_ANTENNA_OUT)/partition_bad.gds
 	@if $(call gds_antenna_run,$(GDS_ANTENNA_OUT)/partition_bad.gds,hcm_partition,$(GDS_ANTENNA_OUT)/partition_bad); then \
 		echo "gds-antennas-bad: the check passed a 3 mm wire"; exit 1; fi
-	@grep -q '^gds-antennas: over: met2 ratio [0-9.]* against 400.0, hcm_partition net high_in\[20\] ' \
+	@grep -q '^gds-antennas: over: met2 ratio [0-9.]* against [0-9.]*, hcm_partition net high_in\[20\] ' \
 		$(GDS_ANTENNA_OUT)/partition_bad.log \
 		|| { echo "gds-antennas-bad: the check failed for another reason"; tail -5 $(GDS_ANTENNA_OUT)/partition_bad.log; exit 1; }
 	@grep '^gds-antennas: \(over: met2 .* high_in\[20\]\|FAIL\)' $(GDS_ANTENNA_OUT)/partition_bad.log
