@@ -156,7 +156,10 @@ neither that metal nor, since they join their pins through it, the
 partition's drivers and diodes: it gives each input the gate area of the
 cells on its net and no pin a diffusion area. So the top counts its own metal
 against the partition's gate, and the diode beside the pin protects the two
-together in the layout.
+together in the layout. Sign-off reads the partition and the SRAMs through
+their abstracts, so ``make gds-antennas`` holds each level's GDS, read through
+the partitions' and SRAMs' own metal and gates, to the antenna rule on met1 to
+met5; on run R16's layout it found no net over the rule at either level.
 
 Scan chains
 ~~~~~~~~~~~

@@ -555,28 +555,27 @@ corner, see the budgets document).
      - 358,928 (top)
      - R15_mend.rst
    * - R16
-     - 5ee7187
+     - 8fbed66, into an empty build folder
      - both
-     - partition rebuilt to the end (equal to run R14), then again from its tree with a diode beside each input, to detailed routing (antenna rounds in progress at the record); top, without those diodes, on the globally routed partition's views, to detailed routing (antenna rounds in progress); not finished, not signed off
-     - partition -0.009, top -0.026 (global routes)
-     - 
-     - partition +0.056, top +0.049 (global routes)
+     - a diode beside each partition input; both levels to GDS (top with ``TOP_VIEWS=early``); sign-off S16: SIGNOFF PASS at both levels; GDS antenna check passes on both
+     - +0.230 (partition, sign-off), +0.067 (top, sign-off)
      - 0
-     - 0 markers at both levels after detailed routing
-     - 
+     - +0.030 (partition, sign-off), +0.027 (top, sign-off)
+     - 0
+     - 0 markers; clean at sign-off
+     - 213,719 (partition), 359,282 (top)
      - R16_partition_antennas.rst
 
 The layout pictures are ``hcm_place.png`` and ``hcm_partition_place.png``
 (cell density after detailed placement) and ``hcm_final.png`` and
 ``hcm_partition_final.png`` (after routing), drawn with the logic cells alone
-(no fill, tap or diode cells). The top's placement picture is run R14's and
-its final picture run R15's, and the partition's are byte-identical to those
-that runs R10 and R14 drew.
+(no fill, tap or diode cells). The placement pictures are byte-identical to
+those of run R14 (the partition's also to run R10's), and both final
+pictures are run R16's.
 The worst setup paths after placement are in ``hcm_place_setup.txt`` and
 ``hcm_partition_place_setup.txt``. The sign-off's worst setup and hold
 paths are in ``hcm_worst_setup.txt``, ``hcm_worst_hold.txt``,
-``hcm_partition_worst_setup.txt`` and ``hcm_partition_worst_hold.txt``: the
-top's from sign-off S15 on run R15, the partition's from sign-off S10 in the
-release run R10 (each file names its run).
+``hcm_partition_worst_setup.txt`` and ``hcm_partition_worst_hold.txt``,
+both levels' from sign-off S16 in run R16 (each file names its run).
 runs/signoff.csv holds the figures that the last full sign-off of each level
 recorded.

@@ -11,15 +11,15 @@ cluster with charge-weighted centroids. It is a hierarchical sky130hd block at
 
 ![Top level after routing](runs/hcm_final.png)
 
-The top after routing in run R15 (the resync mend, with the mend stage after
-the ECO): the density of its logic cells, without fill, tap and diode cells,
-with the four partitions in the west column (green), the hub strip east of
-them, the three bitmap SRAMs in a column and the four charge SRAMs beside them
-and under the notch (blue), and the pins in red (inputs) and cyan (outputs), as
-run R15 drew it. The partition after routing is in
-runs/hcm_partition_final.png, the same as in release 1.0.
+The top after routing in run R16 (a diode beside each partition input): the
+density of its logic cells, without fill, tap and diode cells, with the four
+partitions in the west column (green), the hub strip east of them, the three
+bitmap SRAMs in a column and the four charge SRAMs beside them and under the
+notch (blue), and the pins in red (inputs) and cyan (outputs), as run R16 drew
+it. The partition after routing, as run R16 drew it, is in
+runs/hcm_partition_final.png.
 
-## Antennas across the partition edge (run R16, not finished)
+## Antennas across the partition edge (run R16)
 
 Run R15's GDS, read with the metal and gates inside the partitions and the
 SRAMs, breaks the antenna rule on ten nets into the partitions, which
@@ -31,15 +31,59 @@ pin and that gate, which reaches tens of microns on many inputs. The flow
 now puts a diode beside each of the partition's 714 input pins inside the
 partition, before any route, and the abstract gives each input the gate area
 of the partition's cells on its net and no pin a diffusion area, since the
-partition's drivers and diodes join their pins through its own metal. The
-mend stage's named cell pair, which belonged to run R15's layout, is gone.
-Run R16 (runs/R16_partition_antennas.rst) records the cause, the measurements
-and the trials. Neither level has been laid out to the end with the diodes,
-so the change is not signed off, the ten nets have not been measured again,
-and the figures below are still those of runs R14 and R15, whose top breaks
-the antenna rule in its GDS. No check of the project yet reads the top's GDS
-with the partitions' and SRAMs' own metal and gates, which sign-off reads
-through their abstracts.
+partition's drivers and diodes join their pins through its own metal.
+
+Sign-off's `antenna` check reads the partitions and the SRAMs only through
+their LEF abstracts, as its help says, so the project has its own check of
+the GDS: `make gds-antennas` (`scripts/gds_antennas.py`) reads each level's
+GDS through every cell and macro in it and holds each net of met1 to met5 to
+the technology LEF's side-area rule, counting a gate, driver or diode for a
+metal only where that metal or a lower one joins it. It fails on a copy of
+the partition's GDS with a 3 mm wire on `high_in[20]` (`make
+gds-antennas-bad`) and on two of its four small cases (`make
+gds-antennas-cases`, in CI). li1 and the cut layers are not checked.
+
+Run R16 (runs/R16_partition_antennas.rst) laid both levels out to GDS with
+the diodes into an empty build folder, with `make` at `THREADS=8` from the
+files of commit 8fbed66: the partition with every stage, and the top with
+`TOP_VIEWS=early`, that is, its tree and routing on the globally routed
+partition's views and its ECO, mend and final stage on the routed
+partition's views (the top's tree then stands 0.091 ns before the
+partitions' registers at slow, and the skew across both levels is 0.635 ns
+against 0.70 in flat timing). A top with `TOP_VIEWS=routed`, `make`'s
+default, was not built from these files. `make gds-antennas` passes on both
+levels' GDS, with no net over the limit: on the top the highest ratios are
+399.8 against 400 on met1, 396.6 on met2, 399.0 on met3 (inside a
+partition), 379.5 on met4 and 9,949.6 against 11,600 on met5. The ten nets
+now join the partition's input diode, whose diffusion raises their limit to
+2,948 to 3,296; the nearest to its limit is `u_partition_2/window_data[261]`
+at 1,621.2 against 2,947.8 on met3, and run R16's record lists each. Sign-off
+S16 (with `--record`) gives `SIGNOFF PASS hcm_partition` (27 passed) and
+`SIGNOFF PASS hcm` (30 passed), and `make own-checks` passes on these
+layouts.
+
+Figures of run R16 (sign-offs S16 of both levels, flow of commit 8fbed66,
+top built with `TOP_VIEWS=early`; estimates where they rest on the SRAMs'
+typical-only views):
+
+| target | limit | measured | state |
+|---|---|---|---|
+| core clock at ss_100C_1v60 | slack >= 0 | top +0.067 ns (S16), from `u_bitmap_y` read data to `u_scatter.u_charge.capture_repeated`; flat +0.072 ns at slow, +3.850 ns at fast (R16 own checks); partition +0.230 ns (S16) | met |
+| hold at ff_n40C_1v95 and tt_025C_1v80 | slack >= 0 | top +0.027 ns (S16); flat +0.032 ns at fast, +0.270 ns at slow (R16 own checks); partition +0.030 ns (S16) | met |
+| scan shift | 20 MHz | flat shift setup +16.487 ns at slow, hold +0.032 ns at fast (R16 own checks) | met |
+| throughput, `bench_cycles_per_slice` | at most 8 | 8.000 (sweep 8.323), S16 | met |
+| top cells | about 17,000 planned | 27,369 after synthesis (S16's count) | recorded, over plan |
+| tap arrivals | within 0.15 ns | 0.009 ns at slow, 0.003 ns at fast (R16 own checks, flat, extracted) | met |
+| insertion delay | at most 6.0 ns | 5.146 ns at slow midway (5.403 ns late), 1.845 ns at fast (R16 own checks) | met |
+| skew across both levels | at most 0.7 ns | 0.635 ns at slow, 0.181 ns at fast (R16 own checks, flat, extracted) | met |
+| clock-pin slew at typical | 150 ps | 129.6 ps at the top's worst register clock pin (S16 `clocks`) | met |
+| slew and capacitance limits | Liberty and SDC | none over at any corner, both modes (S16 `electrical`, both levels) | met |
+| DRC and LVS | clean | clean at both levels (S16) | met |
+| antenna rules | none broken | none at either level to sign-off (S16); none in either level's GDS read through the partitions' and SRAMs' own metal and gates (`make gds-antennas`, R16; li1 and the cut layers not checked) | met |
+| hold buffers | under 8% of cell area | top 0.13% (46 cells), partition 0.63% (136), R16 own checks | met |
+| static IR drop | 2.0% at the top | 0.274% on `VGND`, 0.251% on `VPWR` (S16, estimate) | met |
+| RTL coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% of lines, 99.2% of branches; 29 of 30 and 19 of 20 (S16) | met |
+| power at tt_025C_1v80 | reported | 76.9 mW with the partitions, partition 2.90 mW (S16; SRAM power an estimate) | recorded |
 
 ## The resync mend, laid out anew (runs R14 and R15)
 
@@ -101,8 +145,8 @@ run: one `make signoff` from a clean checkout, since the layout was made stage
 by stage. The global router leaves long clock nets that drive no register on
 met1 to met3 although the floorplan sets met4 and met5 for them (run R15's
 record); the mend's repeaters answer it on this layout, and its cause was not
-found. At commit 8022e95 the mend named one cell pair for the npc.2 fault,
-which belonged to this layout alone; its list is now empty.
+found. The mend names one cell pair for the npc.2 fault; run R16's top keeps
+this placement, and the same pair abuts there.
 
 ## Release 1.0
 
@@ -258,8 +302,11 @@ the top synthesizes to 27,369 cells (sign-off's count) and coverage stays at 100
 
 The project needs these tools on the path: `signoff` (the sign-off command,
 which judges every level), Yosys with read_slang, OpenROAD and its `sta`,
-Verilator 5, Icarus Verilog, GNU make and Python 3. The sky130A PDK with
-sky130_fd_sc_hd and sky130_sram_macros is read from `$PDK_ROOT`.
+Verilator 5, Icarus Verilog, GNU make and Python 3 with KLayout's `klayout`
+module (the GDS and the GDS antenna check; `PYTHON_EXE` names that Python,
+default `python3`). The sky130A PDK with sky130_fd_sc_hd and
+sky130_sram_macros is read from `$PDK_ROOT`, and the platform's technology LEF
+and layer map from `$FLOW_HOME`.
 
 The test command, which CI runs, is:
 
@@ -276,7 +323,8 @@ synthesized netlist, and runs the project's two simulations: a four-state
 Icarus run in which no control output may be unknown after both resets
 (`scripts/sim_reset.sh`), and a scan shift through every chain of both placed
 netlists that also holds `scan_en` to its rule in the specification
-(`scripts/sim_scan.py`). Each of the project's checks is also run
+(`scripts/sim_scan.py`), and runs the GDS antenna check on its four small
+cases (`make gds-antennas-cases`). Each of the project's checks is also run
 once on a bad input and must fail. The parts that don't depend on each other run at the
 same time, `CI_JOBS` (default 4) of them at most, so the placement of both levels, the
 longest chain, sets the time. `make` alone builds both levels through placement, with
@@ -296,7 +344,9 @@ on `hcm_partition` and then on `hcm` with `--record`, the project's own
 checks (`make own-checks`: flat timing of both levels from their final
 netlists and extraction in both modes, tap arrivals, insertion delay and skew
 across the levels, clock-path slew, hold-buffer share, partition utilization
-and channels, each also run on a bad input), and both simulations, the scan
+and channels, and the antenna rule on each level's GDS read through the
+partitions' and SRAMs' own metal and gates (`make gds-antennas`), each also run
+on a bad input), and both simulations, the scan
 shift on the final netlists. `make signoff-release` then applies the release
 bars to both levels. Items that are not met yet stand in signoff/pending with
 their figures; there are none, and the file is absent. Every run in runs/ from run R5 on was made at `THREADS=8`,
